@@ -1,0 +1,609 @@
+Akebia-CHNL specification
+=========================
+
+Akebia-CHNL is one readout channel of the qubit control chip. It takes the
+converter's complex samples at 137.5 MHz, splits them into ``NUM_BINS``
+frequency bins with a critically sampled polyphase filter bank and a streaming
+FFT, and follows eight tones. Each tone picks one bin, is mixed to DC by its own
+numerically controlled oscillator (NCO), filtered by an 8-tap decimate-by-two
+FIR and sent to the readout sequencer. The chip carries four copies, so the
+block is hardened once, flat, in IHP SG13G2.
+
+This document is the plan that the RTL, the reference model (``model/``) and
+the testbench follow. The ports, registers and packet formats as you see them
+from outside are in the interface document; this one gives the arithmetic, the
+timing inside the block, the memories, resets, test, floorplan and clocking.
+
+``NUM_BINS`` is 32 or 64. It is 32 in the hardened block (see Cell estimate).
+Below, N stands for ``NUM_BINS``.
+
+Data flow
+---------
+
+Data moves west to east through these units, one sample per clock cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Input
+     - ``chnl_adc_in``
+     - registers the converter word, counts samples, branches and frames
+     -
+   * - Filter bank
+     - ``chnl_pfb``
+     - four-tap polyphase filter, one branch a cycle
+     - ``hist_ram_0`` to ``hist_ram_3``, ``tap_ram_0``, ``tap_ram_1``
+   * - FFT
+     - ``chnl_fft``
+     - N-point radix-2\ :sup:`2` single-path delay feedback FFT
+     -
+   * - Bin buffer
+     - ``chnl_binbuf``
+     - stores two frames of bins in natural order
+     - ``bin_ram``
+   * - Tone engine
+     - ``chnl_tone``
+     - eight tone slots: NCO, mix to DC, decimating FIR
+     - ``state_ram``, ``sine_ram``, ``resamp_ram``
+   * - Output
+     - ``chnl_out``
+     - registers the tone word at the east edge
+     -
+   * - Configuration
+     - ``chnl_cfg``
+     - parses configuration packets and writes the memories
+     -
+   * - Memory BIST
+     - ``chnl_mbist``, ``chnl_mbist_collar``
+     - March C- through the BIST ports of every macro
+     - all ten
+   * - TAP
+     - ``chnl_tap``
+     - IEEE 1149.1 test access port
+     -
+
+Samples, branches and frames
+----------------------------
+
+The first sample accepted (``s_adc_tvalid`` high) after the datapath leaves
+reset is sample 0. From then on the block takes one sample every cycle. A cycle
+without ``s_adc_tvalid`` enters a zero sample and sets the sticky gap flag. The
+sample count s gives the branch b = s mod N and the frame f = s div N. Before
+sample 0 nothing enters, and the block produces no output.
+
+Every timing rule below counts in cycles from A(f), the cycle in which the
+first sample of frame f (branch 0) is present on ``s_adc_tdata``. A(f+1) is
+A(f) + N.
+
+Number formats
+--------------
+
+All values are two's complement. I is the real part and Q the imaginary part.
+The functions below define every rounding step, and the reference model uses
+them unchanged.
+
+* ``rshr(v, k)``: floor((v + 2^(k-1)) / 2^k), round half up, k of at least 1.
+* ``sat16(v)``: v limited to the range -32768 to 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - Converter sample x (I, Q)
+     - 12 bits each
+     - full scale 2048
+   * - Filter tap h
+     - 16 bits
+     - 1.0 is 32768
+   * - Filter bank output v, FFT bins X, mixed sample z, output y
+     - 16 bits each for I and Q
+     - full scale 32768
+   * - FFT twiddle
+     - 16 bits
+     - 1.0 is 16384
+   * - Sine table value and slope
+     - 16 bits each
+     - 1.0 is 32768
+   * - FIR coefficient c
+     - 16 bits
+     - 1.0 is 32768
+   * - Phase, frequency and phase offset
+     - 32 bits, unsigned
+     - one turn is 2^32
+
+Filter bank
+-----------
+
+For branch b and frame f, with x\ :sub:`b`\ (f) the sample of that branch and
+frame and zero for every f below 0, each of I and Q is
+
+    v\ :sub:`b`\ (f) = sat16(rshr(h\ :sub:`b,0` x\ :sub:`b`\ (f) +
+    h\ :sub:`b,1` x\ :sub:`b`\ (f-1) + h\ :sub:`b,2` x\ :sub:`b`\ (f-2) +
+    h\ :sub:`b,3` x\ :sub:`b`\ (f-3), 12))
+
+where h\ :sub:`b,k` is tap k of branch b in the bank that is active for frame f.
+Tap 0 multiplies the newest sample.
+
+The history is a circular buffer over four columns. Frame f writes its samples
+into ``hist_ram_(f mod 4)`` at address b and reads the other three columns at
+the same address. Four column-valid flops, cleared by reset, mark the columns
+written since then, and a read of an unwritten column gives zero. This is what
+makes x\ :sub:`b`\ (f) zero for f below 0, whatever the memories hold.
+
+A history word holds the sample as written (Q in bits 23:12, I in bits 11:0);
+bits 63:24 are written as zero. A tap word holds the four taps of one branch,
+tap k in bits 16k+15 to 16k.
+
+Two tap banks exist. After reset bank 0 (``tap_ram_0``) is active and bank 1 is
+the shadow. Tap writes always go to the shadow bank, which the filter never
+reads, so they never meet a filter read. A bank swap exchanges the two at a
+frame boundary (see Configuration timing).
+
+Eight 12 x 16 multipliers (four taps, I and Q) feed an adder tree; the sum is
+rounded once.
+
+FFT
+---
+
+The FFT takes v\ :sub:`0`\ (f) to v\ :sub:`N-1`\ (f) in natural order and
+gives the bins X\ :sub:`k`\ (f), k from 0 to N-1, in bit-reversed order. It
+approximates X\ :sub:`k` = (1/N) sum\ :sub:`n` v\ :sub:`n`
+exp(-j 2 pi n k / N). The arithmetic is the decimation-in-frequency radix-2\
+:sup:`2` algorithm, computed exactly as follows on an array a[0..N-1] holding
+the input, with L = log2(N):
+
+1. Stage pairs. For s = 0, 2, 4 and so on while s < L, let D = N / 2^(s+1).
+
+   a. First butterfly, in every block of 2D elements starting at base: for i
+      from 0 to D-1, with p = a[base+i] and q = a[base+i+D],
+      a[base+i] = bf(p + q) and a[base+i+D] = bf(p - q).
+   b. If s+1 < L, let M = D/2. In every block, a[base+D+M+i] for i from 0 to
+      M-1 is multiplied by -j exactly ((I, Q) becomes (Q, -I), without
+      rounding or limiting). Then the second butterfly runs on each half of
+      the block (offsets 0 and D) with span M, as in step a.
+   c. If s+2 < L, every element a[base + q M + r], quarter q from 0 to 3 and r
+      from 0 to M-1, is multiplied by the twiddle W(r k\ :sub:`q`, 2D), with
+      k\ :sub:`q` = 0, 2, 1, 3 for q = 0, 1, 2, 3.
+
+   When L is odd, the last pass (s = L-1, D = 1) is step a alone.
+
+2. The output in position i is the bin k = bitrev(i), the L-bit bit reversal.
+
+Here bf(u) = sat16(rshr(u, 1)) on each of I and Q, applied to the exact sum of
+two values, one of which may carry the exact -j product (17 bits). The twiddle
+W(m, P) has I = floor(16384 cos(2 pi m / P) + 0.5) and
+Q = floor(-16384 sin(2 pi m / P) + 0.5), and its product with a value (I, Q)
+is I' = sat16(rshr(I W\ :sub:`I` - Q W\ :sub:`Q`, 14)),
+Q' = sat16(rshr(I W\ :sub:`Q` + Q W\ :sub:`I`, 14)).
+
+At 32 bins the stages are two butterflies, twiddles of 32 points, two
+butterflies, twiddles of 8 points, and a last butterfly: two general complex
+multipliers. At 64 bins the pairs are three and the twiddles are of 64 and 16
+points, again two multipliers. The delay lines (N/2, N/4, down to 1 complex
+words) are flops.
+
+Bin buffer
+----------
+
+``bin_ram`` holds two frames. Frame f is written at addresses
+(f mod 2) N + k in natural bin order, k being the bin, by writing each FFT
+output at its bit-reversed position. The word is Q in bits 31:16 and I in bits
+15:0. The tone engine reads a frame only once all its bins are written, and
+frame f+2 overwrites it only after the tone engine has finished with it.
+
+Tone engine
+-----------
+
+Eight tone slots are processed in the fixed order 0 to 7 for every frame.
+A tone that is on takes its bin, mixes it to DC and feeds its FIR.
+
+**Tone state.** Each tone has an enable, a bin number k\ :sub:`t`, a frequency
+increment F\ :sub:`t` and a phase offset P\ :sub:`t`. A tone write (see the
+interface document) sets all four at once and restarts the tone from its
+start frame f\ :sub:`0`: the phase accumulator is 0 at f\ :sub:`0`, and the
+mixed samples before f\ :sub:`0` count as zero.
+
+**NCO.** For f from f\ :sub:`0` on, the accumulator is
+phi(f) = (f - f\ :sub:`0`) F\ :sub:`t` mod 2^32, kept in ``state_ram``. The
+angle is theta = (phi(f) + P\ :sub:`t`) mod 2^32. The oscillator gives
+s = sine(theta) and c = sine(theta + 2^30 mod 2^32), where sine(a) is:
+
+* q = a[31:30], x = a[29:14] (16 bits); if q[0] is 1, x is inverted bit by bit.
+* i = x[15:8], u = x[7:0]; the table word i holds value V\ :sub:`i` (bits 15:0)
+  and slope S\ :sub:`i` (bits 31:16).
+* m = sat16(V\ :sub:`i` + rshr(S\ :sub:`i` u, 8)).
+* sine(a) = m if q[1] is 0, else sat16(-m).
+
+The sequencer loads the quarter-wave table. The values for which the model's
+cases are made are V\ :sub:`i` = floor(32767 sin(2 pi i / 1024) + 0.5) and
+S\ :sub:`i` = V\ :sub:`i+1` - V\ :sub:`i`, with V\ :sub:`256` = 32767.
+
+**Mix.** With X the bin X\ :sub:`k`\ (f) of the tone, the mixed sample is
+z\ :sub:`t`\ (f) = X (c - j s):
+
+* z\ :sub:`I` = sat16(rshr(X\ :sub:`I` c + X\ :sub:`Q` s, 15))
+* z\ :sub:`Q` = sat16(rshr(X\ :sub:`Q` c - X\ :sub:`I` s, 15))
+
+**FIR.** A tone gives an output only in odd frames (frame counter LSB 1). For
+such a frame f,
+
+    y\ :sub:`t`\ (f) = sat16(rshr(sum\ :sub:`k=0..7` c\ :sub:`k`
+    z\ :sub:`t`\ (f-k), 15))
+
+on I and Q, where z\ :sub:`t`\ (f-k) is zero for f-k below f\ :sub:`0`. The
+eight coefficients are shared by all tones, and all eight products of an
+output use the coefficients in effect for its frame f. Only the products of the newest
+samples lie on the latency path: the sum over the older samples is formed
+before the frame completes, and ``resamp_ram`` keeps each tone's history.
+
+**Order and framing.** In an output frame, each tone that is on gives one word,
+in tone order, on consecutive cycles. ``m_tone_tlast`` marks the word of the
+highest-numbered tone that is on in that frame. A tone that is off gives no
+word. The set of tones that are on is sampled once per frame, at the frame's
+tone-engine boundary (see Configuration timing).
+
+**Clock gate.** The tone engine's datapath runs on a gated clock
+(``chnl_clock_gate``). The gate is open while any tone is on, while words are
+in the pipeline, while a configuration write to a tone-engine memory or
+register waits, and during BIST. The tone enables, the frame counter and the
+counters that open the gate are on the free-running clock.
+
+Memory accesses per frame
+-------------------------
+
+Each port of a macro takes at most one request a cycle; every wrapper asserts
+it. The schedule of the tone engine is fixed in each frame, and configuration
+writes use the slots that are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Port
+     - Accesses a frame
+     - Free slots at 32 bins
+     - Free slots at 64 bins
+   * - ``hist_ram_n``
+     - single
+     - N reads or N writes (the written column is not read)
+     - 0
+     - 0
+   * - active ``tap_ram``
+     - single
+     - N reads
+     - 0 (writes go to the shadow bank)
+     - 0
+   * - ``bin_ram``
+     - A, write
+     - N writes
+     - 0
+     - 0
+   * - ``bin_ram``
+     - B, read
+     - 8 reads
+     - 24
+     - 56
+   * - ``state_ram``
+     - single
+     - 8 parameter reads, 8 phase reads, 8 phase writes
+     - 8
+     - 40
+   * - ``sine_ram``
+     - single
+     - 16 reads (sine and cosine of each tone)
+     - 16
+     - 48
+   * - ``resamp_ram``
+     - A, write
+     - 8 history writes
+     - 24
+     - 56
+   * - ``resamp_ram``
+     - B, read
+     - up to 28 history reads (7 per tone in alternate frames)
+     - 4
+     - 36
+
+Configuration timing
+--------------------
+
+Configuration writes reach two places with different timing.
+
+**Filter bank.** Tap writes and the swap travel from ``chnl_cfg`` at the east
+edge to ``chnl_pfb`` at the west edge in one register pipeline, so the swap
+always arrives behind the writes sent before it. ``s_cfg_tready`` stays low from
+the swap until the filter bank has applied it. A swap accepted in cycle c takes
+effect from the first frame f with A(f) at or after c + D\ :sub:`swap`. Before
+sample 0 after reset there are no frame boundaries, and the swap is applied as
+soon as it reaches the filter bank.
+
+**Tone engine.** Tone, sine table and coefficient writes wait in ``chnl_cfg``
+(with ``s_cfg_tready`` low) until the tone engine has a free slot between two
+frames. A write accepted in cycle c takes effect from the first frame f with
+c below A(f) + K\ :sub:`tone`; every earlier frame uses the old contents.
+Before sample 0 every write takes effect from frame 0.
+
+The constants are those of the RTL as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles at 32 bins
+     - Cycles at 64 bins
+   * - D\ :sub:`swap`
+     - set by the RTL
+     - set by the RTL
+   * - K\ :sub:`tone`
+     - set by the RTL
+     - set by the RTL
+
+Latency
+-------
+
+The latency of a tone word is the cycle in which it is presented on
+``m_tone_*`` (``m_tone_tvalid`` high) less the cycle in which the last sample of
+its frame (branch N-1) was present on ``s_adc_tdata``. It is counted for output
+frames only, because even frames reach an output only through the next one.
+Every counter starts from sample 0, so the latency is the same after every
+reset. The requirement is at most 150 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at 32 bins
+   * - Input register
+     - 1
+   * - History read and capture
+     - 2
+   * - Multiply and sum
+     - 4
+   * - Transport to the FFT
+     - 1
+   * - FFT pipeline
+     - about 15
+   * - Draining one frame into the bin buffer
+     - N
+   * - Bin read
+     - 2
+   * - Mix
+     - 6
+   * - FIR
+     - 4
+   * - Seven more tone slots
+     - 7
+   * - Output register
+     - 1
+
+This plan gives about 75 cycles for tone 7 at 32 bins and about 111 at 64.
+The RTL's figure is the testbench's ``FIGURE latency_cycles``.
+
+Resets
+------
+
+``rst_n`` resets the clk domain. It is asserted asynchronously and released
+synchronously by ``chnl_reset_sync``. It clears the sample and frame counters,
+the column-valid flops, the bank select (bank 0 active), the tone enables (all
+off), the FIR fill counts, the configuration parser and the clk side of BIST.
+Memory contents are not cleared and count as undefined, so after ``rst_n`` the
+sequencer loads the taps and swaps, and writes the tones, the sine table and
+the FIR coefficients again.
+
+``trst_n`` resets the TAP, its registers and the tck side of BIST, and so ends
+a running BIST. The memories then count as undefined, as after ``rst_n``.
+
+Leaving BIST, by its end or by ``trst_n``, resets the datapath as ``rst_n``
+does.
+
+While the datapath is in reset, ``s_cfg_tready`` and ``m_tone_tvalid`` are low
+and converter samples are dropped. After reset the configuration parser drops
+every word up to and including the first one with ``s_cfg_tlast``, so that the
+rest of a packet cut by the reset is never taken as a header. The sequencer
+therefore sends the one-word null packet before its reload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What the other domain sees while it is held
+   * - ``rst_n``
+     - 4 clk cycles
+     - the TAP works and STATUS reads zero flags; a BIST run raised during
+       the reset starts no pass, so run must fall and rise again
+   * - ``trst_n``
+     - 2 tck cycles
+     - a running BIST stops, BIST_EN falls at a clock edge within 8 clk
+       cycles, and the datapath restarts as after ``rst_n``
+   * - both
+     - the longer of the two
+     - as each alone
+
+Memory BIST
+-----------
+
+``chnl_mbist`` runs March C- at speed on clk through the BIST ports of every
+selected macro: up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0), up (r0). The data background is all zeros and all ones. The
+controller broadcasts each operation (address, read or write, data bit) to the
+ten collars over registered lines, and each collar applies it if the address is
+inside its memory, compares the read data locally and keeps a sticky fail
+flag. Both ports of a two-port macro are tested in turn.
+
+Each collar holds MEN and BIST_MEN low for one cycle on both sides of every
+BIST_EN edge, as the macro datasheet requires. BIST_EN is registered and
+cleared synchronously, so it falls at a clock edge even when ``rst_n`` cuts a
+test short.
+
+BIST is started and read through the TAP (MBIST_CTRL and MBIST_STATUS). The
+control reaches the clk domain through ``chnl_sync``, and the status returns
+the same way. While BIST runs, the datapath is held in reset,
+``m_tone_tvalid`` and ``s_cfg_tready`` are low, and the test patterns are left
+in the memories.
+
+Test
+----
+
+``test_mode`` forces every clock gate open and takes the internal resets
+straight from their pins. The flow replaces flops by scan flops and stitches
+seven balanced chains in the clk domain and one in the tck domain, so that no
+chain crosses a clock. The tck chain takes its falling-edge flops first. No
+chain ends on a synchronizer's first stage. In the RTL each ``scan_out`` bit is
+``scan_in`` of the same chain gated with ``test_mode``; the flow inserts the
+chain between the two. While ``test_mode`` is high the boundary register
+controls (``bsr_select``, ``bsr_capture``, ``bsr_shift``, ``bsr_update`` and
+``bsr_mode``) are held inactive (low), so the chip's boundary register stays
+idle during scan.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall. Cells with scan flops
+plus macros fill 52% of the core at the floorplan. Every macro is turned a
+quarter turn, so that it stands as a vertical strip with its pin edge on a long
+side. The macros stand in pairs that face each other across a shared channel,
+pairs stand back to back, and both groups are flush with the north core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pairs, west to east
+     - Channel serves
+   * - West, at the west core edge
+     - ``hist_ram_0`` / ``hist_ram_1``, ``hist_ram_2`` / ``hist_ram_3``,
+       ``tap_ram_0`` / ``tap_ram_1``
+     - history write and read, tap read and write
+   * - East, at the east core edge
+     - ``bin_ram`` / ``resamp_ram``, ``state_ram`` / ``sine_ram``
+     - tone engine
+
+The central region holds the filter bank's multipliers beside the west group,
+the FFT in the middle and the tone engine arithmetic beside the east group. The
+band south of the groups holds the converter registers at the west edge, the
+output and configuration registers at the east edge, and the BIST controller
+and the TAP at the south edge. Signals route on Metal1 to Metal5. Buses leave
+the channels over the macros on Metal5.
+
+The sizes follow from the first synthesis and are derived in Floorplan sizes.
+
+Clock and power
+---------------
+
+clk enters on the west edge in the south band. A trunk of placed buffers runs
+east along the south band to the middle, north up the central region, and
+branches over the groups to a tap in each channel at the height of the macros'
+clock pins, and to taps in the central region and the south band. The trunk is
+routed at double width and spacing on Metal4 and Metal5. The leaves are built
+from the trunk's taps. tck has its own small tree near the south edge.
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps over the whole core. The macros' Metal4 supply pins join the TopMetal1
+straps through stacked vias. Each rail's supply pins are TopMetal2 pads at its
+five taps (north at one sixth, one half and five sixths of the width, south at
+one quarter and three quarters), each on TopMetal1 straps of its own rail. The
+block draws no other TopMetal2.
+
+Unit interfaces
+---------------
+
+Every unit takes ``clk`` and the datapath reset ``rst_n`` (low active,
+asynchronous assert, already synchronized and already including the BIST hold).
+Signals are active high unless they end in ``_n``. Widths that depend on N use
+``$clog2(NUM_BINS)`` bits, written B below, with B = 5 at 32 bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - ``chnl_adc_in`` to ``chnl_pfb``
+     - ``adc_valid`` (high every cycle from sample 0), ``adc_data[23:0]``
+       (zero in a gap), ``adc_branch[B-1:0]``, ``adc_frame[1:0]`` (frame mod 4);
+       also ``running`` and the sticky ``gap_flag`` to the TAP
+   * - ``chnl_pfb`` to ``chnl_fft``
+     - ``pfb_valid``, ``pfb_branch[B-1:0]``, ``pfb_frame[1:0]``,
+       ``pfb_re[15:0]``, ``pfb_im[15:0]``
+   * - ``chnl_fft`` to ``chnl_binbuf``
+     - ``fft_valid``, ``fft_index[B-1:0]`` (output position, bin is its bit
+       reversal), ``fft_frame[1:0]``, ``fft_re[15:0]``, ``fft_im[15:0]``
+   * - ``chnl_binbuf`` and ``chnl_tone``
+     - ``frame_start`` (first bin of a frame written), ``frame_done`` (last bin
+       written), ``frame_id[1:0]`` (frame mod 4, with both pulses);
+       ``bin_rd_en``, ``bin_rd_addr[B:0]`` ({bank, bin}) from the tone engine,
+       ``bin_rd_data[31:0]`` back, valid two cycles after the request
+   * - ``chnl_cfg`` to ``chnl_pfb``
+     - ``tap_wr_en``, ``tap_wr_addr[5:0]``, ``tap_wr_data[63:0]``,
+       ``tap_swap`` (pulse behind the writes); ``tap_swap_done`` back (pulse
+       when applied)
+   * - ``chnl_cfg`` and ``chnl_tone``
+     - ``tone_wr_req`` (held until acknowledged), ``tone_wr_kind[1:0]``
+       (0 tone, 1 sine entry, 2 coefficients), ``tone_wr_addr[7:0]``,
+       ``tone_wr_data[127:0]``; ``tone_wr_ack`` back, a pulse in the cycle the
+       write is done. Tone: increment in 31:0, offset in 63:32, bin in 69:64,
+       enable in 72, tone number in the address. Sine entry: the table word in
+       31:0. Coefficients: c\ :sub:`k` in bits 16k+15 to 16k.
+   * - ``chnl_tone`` to ``chnl_out``
+     - ``tone_valid``, ``tone_data[31:0]``, ``tone_user[2:0]``, ``tone_last``
+   * - ``chnl_mbist`` to every memory wrapper
+     - ``bist_mode`` (level, the wrapper hands the macro to BIST),
+       ``bist_op_valid``, ``bist_op_write``, ``bist_addr[7:0]``,
+       ``bist_data`` (background bit), ``bist_clear`` (clears the fail flag);
+       ``bist_fail`` back from each wrapper
+   * - ``chnl_tap`` and ``chnl_mbist``
+     - ``mbist_run`` (synchronized into clk), ``mbist_sel[9:0]`` (taken by
+       the clk domain when the synchronized run rises, so held data);
+       ``mbist_busy``, ``mbist_done`` (synchronized into tck), ``mbist_fail[9:0]``
+       (read by the TAP only while the synchronized done is high)
+
+Memory wrappers
+---------------
+
+Each macro stands behind a wrapper that holds its collar, ties A_DLY and B_DLY
+to 1, writes with every bit-mask bit set and captures every read in a flop
+beside the macro's pins. A read requested in cycle t is in ``rd_data`` in cycle
+t+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Functional ports
+   * - ``chnl_sram_sp64x64``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``rd_en``, ``rd_addr[5:0]``, ``rd_data[63:0]``, ``wr_en``,
+       ``wr_addr[5:0]``, ``wr_data[63:0]``; at most one of ``rd_en`` and
+       ``wr_en`` in a cycle
+   * - ``chnl_sram_sp256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - as above with 8 address and 32 data bits
+   * - ``chnl_sram_tp256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - port A writes (``wr_en``, ``wr_addr``, ``wr_data``), port B reads
+       (``rd_en``, ``rd_addr``, ``rd_data``); a read and a write of one
+       address in one cycle is not allowed
+
+Each wrapper also takes ``clk``, ``bist_rst_n`` (the synchronized clk reset
+without the BIST hold, used as a synchronous clear) and the BIST signals. Its
+assertions check that no port gets two requests in one cycle, that the
+two-port macro never reads and writes one address in one cycle, and that MEN
+and BIST_MEN are low in the cycle before and after every BIST_EN edge.
+
+Instance names
+--------------
+
+The floorplan finds the macros by these names. Each macro is ``u_macro``
+inside its wrapper, and the wrapper instances are named after the memory:
+``u_pfb.hist_ram_0`` to ``u_pfb.hist_ram_3``, ``u_pfb.tap_ram_0``,
+``u_pfb.tap_ram_1``, ``u_binbuf.bin_ram``, ``u_tone.state_ram``,
+``u_tone.sine_ram`` and ``u_tone.resamp_ram``. The other units are ``u_adc_in``,
+``u_fft``, ``u_cfg``, ``u_out``, ``u_mbist``, ``u_tap``, with
+``u_tone.u_clock_gate`` for the tone engine's gate.
