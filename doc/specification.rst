@@ -257,16 +257,21 @@ counters that open the gate are on the free-running clock.
 Memory accesses per frame
 -------------------------
 
-Each port of a macro takes at most one request a cycle; every wrapper asserts
-it. The schedule of the tone engine is fixed in each frame, and configuration
-writes use the slots that are left.
+Each port of a macro takes at most one request a cycle, and every wrapper
+asserts it. The schedule of the tone engine is fixed in each frame, and
+configuration writes use the slots that are left. Word t of ``state_ram``
+holds tone t's angle and increment together, so each tone needs one read and
+one write of it a frame; the phase offset and the parameters stay in the same
+word. The FIR sums the six older products of an output during the two frames
+before its bins arrive, so the history reads of ``resamp_ram`` come in
+alternate frames.
 
 .. list-table::
    :header-rows: 1
 
    * - Memory
      - Port
-     - Accesses a frame
+     - Accesses a frame, all tones on
      - Free slots at 32 bins
      - Free slots at 64 bins
    * - ``hist_ram_n``
@@ -291,12 +296,13 @@ writes use the slots that are left.
      - 56
    * - ``state_ram``
      - single
-     - 8 parameter reads, 8 phase reads, 8 phase writes
-     - 8
-     - 40
+     - 8 reads, 8 writes, and at most one configuration write
+     - 16
+     - 48
    * - ``sine_ram``
      - single
-     - 16 reads (sine and cosine of each tone)
+     - 16 reads (sine and cosine of each tone), and at most one configuration
+       write
      - 16
      - 48
    * - ``resamp_ram``
@@ -306,9 +312,13 @@ writes use the slots that are left.
      - 56
    * - ``resamp_ram``
      - B, read
-     - up to 28 history reads (7 per tone in alternate frames)
-     - 4
-     - 36
+     - 56 history reads over two frames
+     - 8 over two frames
+     - 72 over two frames
+
+While frames run, the tone engine takes at most one configuration write a
+frame, so a full sine table load takes 256 frames. Load the table before the
+first sample where you can: before sample 0 each write waits N - 15 cycles.
 
 Configuration timing
 --------------------
@@ -338,11 +348,15 @@ The constants are those of the RTL as built:
      - Cycles at 32 bins
      - Cycles at 64 bins
    * - D\ :sub:`swap`
-     - set by the RTL
-     - set by the RTL
+     - 5
+     - 5
    * - K\ :sub:`tone`
-     - set by the RTL
-     - set by the RTL
+     - 34
+     - 35
+
+K\ :sub:`tone` lies early in the frame before frame f, because the FIR sums
+the older products of an output during the two frames before its bins arrive,
+and they must already use the new coefficients.
 
 Latency
 -------
@@ -361,29 +375,28 @@ reset. The requirement is at most 150 cycles.
      - Cycles at 32 bins
    * - Input register
      - 1
-   * - History read and capture
-     - 2
-   * - Multiply and sum
-     - 4
-   * - Transport to the FFT
-     - 1
-   * - FFT pipeline
-     - about 15
-   * - Draining one frame into the bin buffer
-     - N
-   * - Bin read
-     - 2
+   * - History and tap read, capture, operand register
+     - 3
+   * - Multiply, sum and round
+     - 3
+   * - FFT pipeline, last branch in to first bin out
+     - 12
+   * - Draining the frame into the bin buffer
+     - N + 1
+   * - Bin read issue and read
+     - 3
    * - Mix
-     - 6
-   * - FIR
      - 4
-   * - Seven more tone slots
-     - 7
+   * - FIR
+     - 3
    * - Output register
      - 1
+   * - Seven more tone slots
+     - 7
 
-This plan gives about 75 cycles for tone 7 at 32 bins and about 111 at 64.
-The RTL's figure is the testbench's ``FIGURE latency_cycles``.
+The RTL as built takes 63 cycles for the first word of a frame and 70 for
+the eighth at 32 bins. The testbench's ``FIGURE latency_cycles`` gives the
+largest over all tones.
 
 Resets
 ------
@@ -553,7 +566,8 @@ Signals are active high unless they end in ``_n``. Widths that depend on N use
    * - ``chnl_tone`` to ``chnl_out``
      - ``tone_valid``, ``tone_data[31:0]``, ``tone_user[2:0]``, ``tone_last``
    * - ``chnl_mbist`` to every memory wrapper
-     - ``bist_mode`` (level, the wrapper hands the macro to BIST),
+     - ``bist_mode[9:0]`` (one level a memory, in the order of the BIST
+       registers: the wrapper hands its macro to BIST),
        ``bist_op_valid``, ``bist_op_write``, ``bist_addr[7:0]``,
        ``bist_data`` (background bit), ``bist_clear`` (clears the fail flag);
        ``bist_fail`` back from each wrapper

@@ -1,0 +1,140 @@
+// 256 x 32 two-port memory wrapper
+
+module chnl_sram_tp256x32 (
+  input  logic        clk,
+
+  // function: port B reads, port A writes
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data,
+
+  // BIST
+  input  logic        bist_rst_n,
+  input  logic        bist_mode,
+  input  logic        bist_op_valid,
+  input  logic        bist_op_write,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic        func_enable;
+  logic        macro_bist_en;
+  logic        macro_bist_write;
+  logic        macro_bist_read;
+  logic [7:0]  macro_bist_addr;
+  logic        macro_bist_data;
+  logic        write_men;
+  logic        read_men;
+  // port A never reads
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_port_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] read_port_dout;
+
+  chnl_mbist_collar #(
+    .DEPTH (256),
+    .WIDTH (32)
+  ) u_collar (
+    .clk              (clk),
+    .bist_rst_n       (bist_rst_n),
+    .bist_mode        (bist_mode),
+    .bist_op_valid    (bist_op_valid),
+    .bist_op_write    (bist_op_write),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail),
+    .read_data        (rd_data),
+    .func_enable      (func_enable),
+    .macro_bist_en    (macro_bist_en),
+    .macro_bist_write (macro_bist_write),
+    .macro_bist_read  (macro_bist_read),
+    .macro_bist_addr  (macro_bist_addr),
+    .macro_bist_data  (macro_bist_data)
+  );
+
+  assign write_men = func_enable & wr_en;
+  assign read_men  = func_enable & rd_en;
+
+  // BIST writes through port A and reads through port B, as in function
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_men),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (wr_addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (write_port_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_bist_write),
+    .A_BIST_WEN  (1'b1),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (macro_bist_addr),
+    .A_BIST_DIN  ({32{macro_bist_data}}),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (read_men),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (rd_addr),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_port_dout),
+    .B_BM        ({32{1'b0}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (macro_bist_en),
+    .B_BIST_MEN  (macro_bist_read),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b1),
+    .B_BIST_ADDR (macro_bist_addr),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b0}})
+  );
+
+  // capture read data, hold it otherwise
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (!bist_rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_men | macro_bist_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rd_data <= read_port_dout;
+    end
+  end
+
+  // check requests
+  logic any_enable;
+  logic enable_before;
+  logic bist_en_before;
+
+  assign any_enable = write_men | read_men | macro_bist_write | macro_bist_read;
+
+  always_ff @(posedge clk) begin
+    enable_before  <= any_enable;
+    bist_en_before <= macro_bist_en;
+  end
+
+  always @(posedge clk) begin
+    if (bist_rst_n) begin
+      assert (!(rd_en && wr_en && rd_addr == wr_addr))
+        else $error("read and write of one address in one cycle");
+      assert (macro_bist_en == bist_en_before || (!any_enable && !enable_before))
+        else $error("memory enabled next to a BIST_EN edge");
+    end
+  end
+
+endmodule
