@@ -1,0 +1,352 @@
+Akebia-CHNL test plan
+=====================
+
+The block is verified at its ports by one self-checking testbench, ``chnl_tb``
+(``tb/chnl_tb.sv``). It holds ``chnl_top`` once as ``dut`` with its default
+parameters (``NUM_BINS`` = 32), plays the cases that the reference model writes
+into ``tests/cases/`` and compares every tone word with the model. It never
+looks inside the design. The SRAM macros are simulated from the PDK's
+functional models.
+
+Every run is selected by a plusarg and ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the reason of each miss. A run stops after five misses.
+
+How a case is played
+--------------------
+
+The testbench acts as the readout sequencer on ``s_cfg`` and as the converter
+on ``s_adc``. It drives its inputs just after the rising edge of clk and reads
+the outputs at the next rising edge. Cycle numbers are counted in rising clk
+edges, and cycle 0 of a case is the edge at which sample 0 is on
+``s_adc_tdata``.
+
+#. After a reset the first configuration word of the case is offered in the
+   first clk cycle after ``rst_n`` rises. A case begins with the null packet
+   (``cfg_errors`` begins with a cut packet instead), which the block drops as
+   the first packet after reset. A converter sample is offered in that cycle
+   alone. The reset synchronizer still holds the logic at that edge, so the
+   block must drop the sample, and must not take the word either.
+#. Every word with a negative send cycle is then sent in file order, as fast as
+   ``s_cfg_tready`` allows.
+#. The converter stays idle for four frames after the last of these words is
+   taken. ``s_cfg_tready`` must then be high, so a swap sent before sample 0
+   has completed without any sample.
+#. Sample 0 is presented, and from then on one line of ``NAME.adc.hex`` every
+   cycle. Past the end of the file the converter sends zeros with
+   ``s_adc_tvalid`` high, so the case's own gaps are the only ones.
+#. The remaining words are offered from their send cycle on, each after the
+   previous one has been taken. A timed word that is not taken exactly in its
+   send cycle is a miss.
+#. The case ends once every listed word has been seen and a quiet stretch after
+   the list has passed without a word.
+
+TVALID stays high with its word until the word is taken, through a reset or a
+BIST pass too. When a reset or BIST cuts a case, the testbench finishes the cut
+packet up to its TLAST after the release and then starts the next case, whose
+first packet is the null packet.
+
+Output checks
+-------------
+
+These checks apply to every tone word in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Data, ``m_tone_tuser``, ``m_tone_tlast``
+     - equal to the next word of ``NAME.out.hex``, in order
+   * - Frame
+     - the listed frame is odd
+   * - Order
+     - the words of a frame arrive on consecutive cycles
+   * - Latency
+     - the k-th word of every frame has the same latency in a run, across
+       every reset and BIST pass of the run, between 1 and 150 cycles
+   * - Before sample 0
+     - no word after a reset until sample 0 of the next case
+   * - After the list
+     - no word until the first cycle in which a word of the first odd frame
+       beyond the list could appear
+   * - Reset and BIST
+     - ``m_tone_tvalid`` and ``s_cfg_tready`` low at every edge while ``rst_n``
+       is low, 0.2 ns after it falls, at the first edge after it rises (the
+       reset synchronizer still holds the logic then) and while a BIST pass
+       holds the datapath
+   * - Scan
+     - ``scan_out`` low at every edge while ``test_mode`` is low
+
+The latency of a word is the cycle in which it is presented less the cycle of
+the last sample of its frame (frame x N + N - 1). The model gives the frame
+of every word.
+
+TAP checks
+----------
+
+tck runs at 20 MHz with its first rising edge at 13.37 ns, so it never lines up
+with clk. The testbench drives ``tms`` and ``tdi`` on the falling edge and reads
+``tdo`` on the rising edge. It keeps its own copy of the TAP controller and of
+the current instruction, and checks at every rising tck edge that:
+
+* ``tdo`` is low outside Shift-IR and Shift-DR,
+* ``bsr_select`` is high for EXTEST and SAMPLE/PRELOAD and ``bsr_mode`` for
+  EXTEST alone,
+* ``bsr_capture``, ``bsr_shift`` and ``bsr_update`` are high exactly in
+  Capture-DR, Shift-DR and Update-DR with the boundary register selected,
+* every ``bsr_*`` output is low while ``test_mode`` is high,
+* every instruction scan captures 0001.
+
+``tdo`` and the three strobes may change only at a falling tck edge, except
+when ``trst_n`` or ``test_mode`` changes. A model of the chip's boundary
+register, 13 cells long, captures the pattern 1B5A (hex) at a rising tck edge
+with ``bsr_capture``, shifts from ``tdi`` with ``bsr_shift``, loads its update
+stage with ``bsr_update`` and drives ``bsr_tdo``.
+
+STATUS is read at the end of every run that plays a case. The expected value is
+log2 ``NUM_BINS`` in bits 7:4, running in bit 2, and in bits 1:0 the error and
+gap flags that the last case must set. The testbench finds these by parsing the
+case's packets as the interface document defines them and by looking for lines
+with ``s_adc_tvalid`` low.
+
+Runs
+----
+
+Each run is one simulation of about a hundred microseconds or less. Runs marked
+with a seed draw their cut points and reset phases from ``+seed``, with an
+internal generator so that the draw does not depend on the simulator. Every run
+has a watchdog of 1 ms of simulated time for ``bist`` and ``reset_sweep`` and
+0.5 ms for the others, and every wait inside a run has its own limit. A BIST
+pass takes about 20 µs in the RTL, and a pass that is not done after 200 µs is
+a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Cases
+     - What the run does
+   * - ``+test=workload``
+     - ``workload``
+     - The sustained workload: full-scale noise, all eight tones on, tap
+       reloads with swaps running. Prints ``FIGURE tone_words_per_frame``
+       (words in the largest even number of whole frames, over those frames)
+       and ``FIGURE latency_cycles`` (the largest latency of any word). This is
+       the power workload.
+   * - ``+test=swap_phase``
+     - ``swap_phase``
+     - A bank swap at each of the 32 cycles of the frame, each followed at once
+       by tap writes for the new shadow bank, with timed swaps.
+   * - ``+test=cfg_errors``
+     - ``cfg_errors``
+     - Unknown types, short and long packets, early and late TLAST, address
+       wrap and converter gaps. STATUS must then show both sticky flags.
+   * - ``+test=tone_onoff``
+     - ``tone_onoff``
+     - Sine table and coefficient loads with no tone on, tones turned on and
+       off at the K\ :sub:`tone` boundary, the last tone off in mid-output and
+       on again, and TLAST on the highest tone that is on with only tones 0 to
+       3.
+   * - ``+test=early_cfg``
+     - ``early_cfg``
+     - The whole configuration, swap included, long before sample 0.
+   * - ``+test=overload``
+     - ``overload``
+     - Extreme taps, samples, sine table and coefficients, so that every
+       saturation in the datapath is reached.
+   * - ``+test=rst +seed=N``
+     - ``reset_a``, ``reset_b``, ``workload``
+     - ``rst_n`` alone for 4 clk cycles at a random point of ``reset_a``, then
+       ``reset_b``. Then ``rst_n`` again in the middle of a tap packet of the
+       workload, with TVALID and the word held through the reset, the rest of
+       the packet sent after it, and ``reset_b`` again. The latency after each
+       reset must equal the one before. STATUS after each ``reset_b``.
+   * - ``+test=trst +seed=N``
+     - ``reset_a``
+     - ``trst_n`` alone for 2 tck cycles at a random point in mid-traffic,
+       then an IDCODE read at once. The tone output must go on unchanged.
+   * - ``+test=both_resets +seed=N``
+     - ``reset_a``, ``reset_b``
+     - ``rst_n`` (4 clk cycles) and ``trst_n`` (2 tck cycles) asserted in the
+       same instant at a random point, then a configuration word in the first
+       clk cycle and an IDCODE read from the first tck cycle after each
+       release, and ``reset_b`` compared.
+   * - ``+test=bist +seed=N``
+     - ``reset_a``, ``reset_b``
+     - MBIST_CTRL run with all ten memories, entered at a random point in
+       mid-stream. Outputs and TREADY must stop, STATUS bit 3 must be high and
+       MBIST_STATUS must end with done and no fail. After run falls the
+       datapath must restart as after ``rst_n`` (``reset_b`` compared). A second
+       pass is cut by ``rst_n`` and must show neither busy nor done for 1.5
+       times a full pass. A third pass is started while ``rst_n`` is held and
+       must wait for the release, then end clean. ``reset_b`` is compared once
+       more after it.
+   * - ``+test=tap``
+     - none
+     - Every instruction code 0000 to 1111: the capture value and length of the
+       selected register (BYPASS 1 bit, IDCODE 1A4EC001 hex, the boundary
+       register 13 bits through ``bsr_tdo``). SAMPLE/PRELOAD and EXTEST loads
+       of the update stage, ``test_mode`` raised in EXTEST, MBIST_CTRL write
+       and read-back, STATUS and MBIST_STATUS unchanged by writes, and
+       Test-Logic-Reset by TMS.
+   * - ``+test=reset_sweep``
+     - none
+     - ``rst_n`` asserted 0 to 5 clk cycles after the update of MBIST_CTRL that
+       starts a pass, so that it meets every cycle of the start's crossing into
+       clk. The pass must either end clean or show nothing until run falls.
+       Then ``trst_n`` 0 to 3 tck cycles after the start: MBIST_STATUS and
+       STATUS bit 3 must read zero, and TREADY must come back.
+
+How to run
+----------
+
+Build once with Verilator from the repository root and start each run from
+there, because the case files are read from ``tests/cases/``. The PDK's
+functional SRAM models and its standard cell models (for the clock gate cell)
+are compiled with the RTL::
+
+    M=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    verilator --binary --timing -Wno-fatal --top-module chnl_tb -Mdir build/bench \
+      +define+FUNCTIONAL \
+      $M/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      $M/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+      $M/RM_IHPSG13_1P_64x64_c2_bm_bist.v $M/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+      $M/RM_IHPSG13_2P_256x32_c2_bm_bist.v $S/sg13g2_udp.v $S/sg13g2_stdcell.v \
+      rtl/*.sv tb/chnl_tb.sv
+    build/bench/Vchnl_tb +test=rst +seed=2 +period_ns=7.272
+
+Without ``+period_ns`` the clock period is 7.272 ns, and without ``+seed`` the
+seed is 1.
+
+Coverage of the specification and the interface
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Runs
+   * - Filter bank, FFT, bin buffer, NCO, mix and FIR arithmetic, with every
+       rounding and saturation
+     - every case run, compared word by word with the model; ``overload`` for
+       the saturations
+   * - Tap writes only to the shadow bank, swap behind the writes, swap at a
+       frame boundary after D\ :sub:`swap`
+     - ``swap_phase``, ``workload``
+   * - A swap before sample 0 is applied at once and TREADY returns
+     - every case run (check before sample 0), ``early_cfg``
+   * - Tone, sine and coefficient writes take effect by the K\ :sub:`tone`
+       rule, never mixed within a frame
+     - ``tone_onoff``, ``workload``, ``cfg_errors``
+   * - Output order, TLAST on the highest tone that is on, no word for a tone
+       that is off, output in odd frames only
+     - every case run, ``tone_onoff``
+   * - Constant latency of at most 150 cycles, the same after every reset
+     - every case run, ``rst``, ``both_resets``, ``bist``
+   * - Packet errors and the sticky configuration error flag
+     - ``cfg_errors``, STATUS in every case run
+   * - Converter gaps and the sticky gap flag
+     - ``cfg_errors``, STATUS in every case run
+   * - After reset the parser drops up to the first TLAST
+     - every case run, ``cfg_errors``, ``rst``, ``bist``
+   * - ``rst_n`` at 4 clk cycles: outputs and TREADY low, memories reloaded,
+       samples dropped, an access in the first cycle after it
+     - ``rst``, ``both_resets``
+   * - ``rst_n`` in mid-packet: the rest of the packet is dropped
+     - ``rst``
+   * - ``trst_n`` at 2 tck cycles: datapath undisturbed without BIST, an access
+       right after
+     - ``trst``, ``both_resets``
+   * - ``trst_n`` during BIST: run cleared, datapath restarts
+     - ``reset_sweep``
+   * - BIST entry and exit in mid-stream, STATUS bit 3, MBIST_STATUS busy,
+       done and fail
+     - ``bist``
+   * - ``rst_n`` during BIST, and a BIST start during ``rst_n``
+     - ``bist``, ``reset_sweep``
+   * - Every TAP instruction, register lengths and capture values, read-only
+       registers, IR capture 0001, ``tdo`` low outside shift
+     - ``tap``, TAP checks in every run
+   * - Boundary register controls, SAMPLE/PRELOAD and EXTEST through
+       ``bsr_tdo``
+     - ``tap``
+   * - ``test_mode`` holds every ``bsr_*`` output low
+     - ``tap``
+   * - ``scan_out`` low while ``test_mode`` is low
+     - every run
+
+Design review
+-------------
+
+These items of the Akebia-CHNL design review name a testbench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fault
+     - Runs
+   * - 1
+     - A bank swap overtakes the last tap write
+     - ``swap_phase``, ``workload``
+   * - 2
+     - The tone clock gate blocks its own start and freezes work in flight
+     - ``tone_onoff``
+   * - 4
+     - Memory contents from before a reset or BIST reach the outputs
+     - ``rst``, ``both_resets``, ``bist``
+   * - 6
+     - The tone memories run out of cycles
+     - ``workload``, ``tone_onoff`` (table writes while tones run); the wrapper
+       assertions in every run
+   * - 7
+     - BIST entry and exit break the BIST_EN rule
+     - ``bist``, ``reset_sweep``; the wrapper assertions in every run
+   * - 8
+     - The TAP was not IEEE 1149.1 compliant
+     - ``tap``
+   * - 11
+     - The latency at 64 bins was understated
+     - ``workload`` (``FIGURE latency_cycles``, at 32 bins only)
+   * - 12
+     - The latency of frames that yield an output
+     - every case run, ``rst``, ``both_resets``, ``bist``
+   * - 13
+     - A swap before sample 0 waits for a frame boundary that never comes
+     - every case run, ``early_cfg``
+   * - 14
+     - No TLAST with tone 7 off
+     - ``tone_onoff``, ``rst`` (``reset_b`` has tones 0 to 3 on)
+   * - 15
+     - Scan can drive the boundary register controls
+     - ``tap``
+   * - 16
+     - The rest of a packet cut by ``rst_n`` is taken as a header
+     - ``rst``, ``bist``
+
+Items 3, 5, 9 and 10 concern the floorplan, the power grid, the scan chains and
+the cell count. The flow and sign-off check them, not this testbench.
+
+What the testbench does not check
+---------------------------------
+
+* ``NUM_BINS`` = 64. The testbench can't override the parameter, so the
+  ``workload64`` case is not played.
+* BIST fail detection. No memory fault can be injected from the ports, so
+  every pass is expected to end without a fail bit, and MBIST_CTRL runs only
+  with all ten memories selected.
+* The scan chains, ``scan_en`` and ``test_mode`` with a running datapath.
+  ``scan_out`` is checked only while ``test_mode`` is low.
+* The clock gate of the tone engine, D\ :sub:`swap` and K\ :sub:`tone` are seen
+  only through the tone words that the model predicts with the constants of
+  the RTL.
+* The per-cycle memory access limits and the BIST_EN rule. The memory wrappers
+  assert them, and a failed assertion fails the run.
+* Converter samples or configuration words offered in the later cycles of the
+  reset synchronizer. The testbench can't see from the ports when the
+  synchronizer lets go, so it checks only the first cycle after the release.
+* ``trst_n`` during the return of the BIST status from clk to tck.
+  ``reset_sweep`` steps the resets only through the start's crossing.
+* The gap flag and the error flag only as a whole: STATUS is read at the end
+  of a case, not after each error.
