@@ -3,7 +3,8 @@
 module chnl_mbist_collar #(
   parameter  int DEPTH      = 256,
   parameter  int WIDTH      = 32,
-  localparam int ADDR_WIDTH = $clog2(DEPTH)
+  localparam int ADDR_WIDTH = $clog2(DEPTH),
+  localparam int BYTES      = WIDTH / 8
 ) (
   input  logic                  clk,
   input  logic                  bist_rst_n,
@@ -26,7 +27,7 @@ module chnl_mbist_collar #(
   output logic                  macro_bist_write,
   output logic                  macro_bist_read,
   output logic [ADDR_WIDTH-1:0] macro_bist_addr,
-  output logic                  macro_bist_data
+  output logic [BYTES-1:0]      macro_bist_data
 );
 
   logic       mode_in;
@@ -100,9 +101,10 @@ module chnl_mbist_collar #(
     end
   end
 
+  // One data flop a byte, so no flop drives the whole pin edge of the macro
   always_ff @(posedge clk) begin
     macro_bist_addr <= addr_in[ADDR_WIDTH-1:0];
-    macro_bist_data <= data_in;
+    macro_bist_data <= {BYTES{data_in}};
   end
 
   // align the expected value with the captured read
@@ -118,7 +120,7 @@ module chnl_mbist_collar #(
   end
 
   always_ff @(posedge clk) begin
-    expect_data <= {expect_data[0], macro_bist_data};
+    expect_data <= {expect_data[0], macro_bist_data[0]};
   end
 
   // compare and keep the fail flag

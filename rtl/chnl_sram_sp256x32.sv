@@ -27,7 +27,8 @@ module chnl_sram_sp256x32 (
   logic        macro_bist_write;
   logic        macro_bist_read;
   logic [7:0]  macro_bist_addr;
-  logic        macro_bist_data;
+  logic [3:0]  macro_bist_data;
+  logic [31:0] macro_bist_din;
   logic        macro_men;
   logic        macro_bist_men;
   logic [31:0] macro_dout;
@@ -57,6 +58,13 @@ module chnl_sram_sp256x32 (
   assign macro_men      = func_enable & (rd_en | wr_en);
   assign macro_bist_men = macro_bist_write | macro_bist_read;
 
+  // Spread each data flop over its byte of BIST_DIN
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      macro_bist_din[i] = macro_bist_data[i / 8];
+    end
+  end
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_men),
@@ -73,7 +81,7 @@ module chnl_sram_sp256x32 (
     .A_BIST_WEN  (macro_bist_write),
     .A_BIST_REN  (macro_bist_read),
     .A_BIST_ADDR (macro_bist_addr),
-    .A_BIST_DIN  ({32{macro_bist_data}}),
+    .A_BIST_DIN  (macro_bist_din),
     .A_BIST_BM   ({32{1'b1}})
   );
 

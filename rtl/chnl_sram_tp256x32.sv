@@ -27,7 +27,8 @@ module chnl_sram_tp256x32 (
   logic        macro_bist_write;
   logic        macro_bist_read;
   logic [7:0]  macro_bist_addr;
-  logic        macro_bist_data;
+  logic [3:0]  macro_bist_data;
+  logic [31:0] macro_bist_din;
   logic        write_men;
   logic        read_men;
   // port A never reads
@@ -62,6 +63,13 @@ module chnl_sram_tp256x32 (
   assign read_men  = func_enable & rd_en;
 
   // BIST writes through port A and reads through port B, as in function
+  // Spread each data flop over its byte of BIST_DIN
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      macro_bist_din[i] = macro_bist_data[i / 8];
+    end
+  end
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_men),
@@ -78,7 +86,7 @@ module chnl_sram_tp256x32 (
     .A_BIST_WEN  (1'b1),
     .A_BIST_REN  (1'b0),
     .A_BIST_ADDR (macro_bist_addr),
-    .A_BIST_DIN  ({32{macro_bist_data}}),
+    .A_BIST_DIN  (macro_bist_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (read_men),

@@ -1,0 +1,49 @@
+# Akebia-CHNL build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
+RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts route finish utilization check-setup check-floorplan early model bench ci clean
+
+# Flow stages
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+# Core size from the synthesized netlist
+utilization: synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl
+
+# Checks on the placed block
+check-setup: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_setup.tcl
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/chnl.toml --early $(RESULTS)/3_place.odb
+
+# Model and bench
+model:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/chnl.toml --only lock,design,bench
+
+# Every step runs even after a failure, and any failure fails the target
+ci:
+	$(MAKE) -k model bench check-setup check-floorplan early
+
+# Any other flow target, such as clean_floorplan or gui_floorplan
+Makefile: ;
+%:
+	$(ORFS) $@
+
+clean:
+	$(ORFS) clean_all

@@ -1,0 +1,73 @@
+# Akebia-CHNL flow settings
+
+export DESIGN_NAME = chnl_top
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/chnl_flow.sdc
+export CHNL_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7272
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
+# Floorplan
+# From the first synthesis (scripts/utilization.tcl): 826,143 um2 of cells,
+# with the 6,317 flops at their scan size and the ABC buffers left out, plus
+# 595,446 um2 of macros is 2.734 mm2 of core at 52%. At 1.6 to 1 that is
+# 346 rows by 4,360 sites (2092.80 by 1307.88 um, 51.94%). Margins of 18.24
+# and 11.34 um (38 sites, 3 rows) keep the die at 1.6 to 1.
+export DIE_AREA = 0 0 2129.28 1330.56
+export CORE_AREA = 18.24 11.34 2111.04 1319.22
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pads.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io.tcl
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Run
+export NUM_CORES = 4
+export OR_SEED = 7

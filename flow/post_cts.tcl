@@ -1,0 +1,12 @@
+# Timing repair after the tree
+
+# Read the constraints again with the tree built, so that port delays count
+# from the registers' mean clock arrival, then repair and legalize.
+set ::clock_tree_built 1
+read_sdc $::env(CHNL_FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
