@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route finish utilization check-setup check-floorplan early model bench ci clean
+.PHONY: synth floorplan place cts route finish utilization check-setup check-floorplan paths early model bench ci clean
 
 # Flow stages
 synth floorplan place cts route finish:
@@ -26,6 +26,10 @@ check-setup: place
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
+# Named paths: SRAM reads, converter inputs, tone outputs
+paths: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl
+
 early: place
 	signoff run signoff/chnl.toml --early $(RESULTS)/3_place.odb
 
@@ -34,11 +38,11 @@ model:
 	python3 model/test_model.py
 
 bench:
-	signoff run signoff/chnl.toml --only lock,design,bench
+	signoff run signoff/chnl.toml --only lock,design,bench,mutants -j 8
 
 # Every step runs even after a failure, and any failure fails the target
 ci:
-	$(MAKE) -k model bench check-setup check-floorplan early
+	$(MAKE) -k model bench check-setup check-floorplan paths early
 
 # Any other flow target, such as clean_floorplan or gui_floorplan
 Makefile: ;

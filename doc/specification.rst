@@ -524,6 +524,71 @@ five taps (north at one sixth, one half and five sixths of the width, south at
 one quarter and three quarters), each on TopMetal1 straps of its own rail. The
 block draws no other TopMetal2.
 
+Cell estimate
+-------------
+
+The first synthesis of the full RTL at 32 bins, with every unit kept apart
+(Yosys with its default mapping, before buffering and scan), gives these
+counts. The flat flow synthesis with the area script gives 6,317 flops and
+826,000 um2 of cells with the flops at their scan size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Main parts
+   * - Filter bank, with six wrappers and collars
+     - 12,800
+     - eight 12 x 16 multipliers, adder tree, operand registers
+   * - FFT
+     - 12,900
+     - five butterflies with 992 delay-line flops, a general twiddle
+       multiplier, the 8-point twiddle stage
+   * - Tone engine, with three wrappers and collars
+     - 19,100
+     - nine multipliers (mixer 4, FIR 4, interpolation 1), NCO, schedule
+   * - Configuration
+     - 1,100
+     - parser, 128-bit staging, tap pipeline
+   * - BIST controller, TAP, input, output, bin buffer, resets
+     - 1,000
+     -
+   * - Total
+     - 47,100
+     -
+
+This is 1.5 times the 31,000 cells that the requirements plan. 32 bins is the
+size nearest that figure, because 64 bins add a butterfly stage and double the
+delay lines. The tone engine is larger than planned because its schedule needs
+four FIR multipliers (two for the newest sample and two for the older ones)
+besides the four of the mixer, and the filter bank because each 12 x 16
+product is formed from two partial products for timing.
+
+Floorplan sizes
+---------------
+
+``scripts/utilization.tcl`` measures the synthesized netlist: 826,143 um2 of
+cells (the 6,317 flops at their scan size, the ABC buffers left out, each tie
+load counted) and 595,446 um2 of macros. At 52% that needs a core of
+2.734 mm2, which at 1.6 to 1 is 346 rows by 4,360 sites, 2092.80 by
+1307.88 um. Margins of 18.24 um and 11.34 um keep the die at 1.6 to 1, so the
+die is 2129.28 by 1330.56 um. The floorplan measures 51.93%.
+
+A turned 64x64 macro is 64.36 um wide and 784.48 um tall, a 1P 256x32 is
+118.78 by 416.64 um and a 2P 256x32 is 136.97 by 702.83 um. Facing macros stand
+60 um apart, which holds two rows of capture flops and the collar of each macro
+beside its pins, and a keep-out of 15.12 um lines each macro's back and south
+side. The west group is about 580 um wide and the east group about 600 um,
+which leaves about 910 um of central region between them.
+
+The Metal5 straps of the grid run in the central region and the south band,
+not over the macro groups, so Metal5 over the macros stays free for the buses
+that cross them. Over each turned macro the TopMetal1 straps follow its supply
+pins, because its VDDARRAY! pins form a band only 18.9 um wide that a regular
+pitch misses. The strap widths and pitches are to be sized from the measured
+peak power.
+
 Unit interfaces
 ---------------
 

@@ -336,8 +336,12 @@ What the testbench does not check
 * BIST fail detection. No memory fault can be injected from the ports, so
   every pass is expected to end without a fail bit, and MBIST_CTRL runs only
   with all ten memories selected.
-* The scan chains, ``scan_en`` and ``test_mode`` with a running datapath.
-  ``scan_out`` is checked only while ``test_mode`` is low.
+* The scan chains beyond their ends, and ``test_mode`` with a running
+  datapath. The tap run shifts three patterns from every ``scan_in`` to its
+  ``scan_out`` with ``test_mode`` and ``scan_en`` high, long enough to fill a
+  netlist's chains, and ``scan_out`` is checked low whenever ``test_mode`` is
+  low. The scan shift simulation of the final netlist checks each chain bit
+  by bit.
 * The clock gate of the tone engine, D\ :sub:`swap` and K\ :sub:`tone` are seen
   only through the tone words that the model predicts with the constants of
   the RTL.
@@ -350,3 +354,32 @@ What the testbench does not check
   ``reset_sweep`` steps the resets only through the start's crossing.
 * The gap flag and the error flag only as a whole: STATUS is read at the end
   of a case, not after each error.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 50 mutants from the RTL and passes when
+the runs catch 26 of 30 over all modules and 14 of 20 in control logic. The
+first draw passed, with these survivors, each still without a test that
+catches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - Bit 5 of a carry term in the FFT's twiddle adder tree stuck at 0
+     - Random frames seldom set that carry; the cases would need a frame
+       chosen for the twiddle multiplier's partial products.
+   * - The tone schedule's ``bist_mode`` input stuck at 0
+     - The gate also opens while the datapath is in reset, which BIST forces,
+       so the term is redundant in every run.
+   * - Four collar terms: the BIST write strobe and the op valid stuck at 1,
+       the ops-ready condition stuck at 0, and the expect-valid clear
+     - These change only what the collars do in BIST, and every pass runs on
+       fault-free memories, so a wrong strobe or a lost clear still reads back
+       the background. The faulty-memory BIST run on the netlist is the test
+       meant for them.
+
+One more survivor, a ``scan_out`` bit held low by a stuck ``test_mode`` term,
+led to the scan path check in the tap run.

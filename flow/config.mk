@@ -68,6 +68,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Finishing
+# Fill cells only: the kit's decap cells break rule M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # Run
-export NUM_CORES = 4
+export NUM_CORES ?= 8
 export OR_SEED = 7
