@@ -8,11 +8,13 @@ FLOW_VARIANT ?= base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
+REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route finish utilization check-setup check-floorplan paths early model bench ci clean
+.PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model bench ci \
+	scan-sim xcheck bist-sim em-check check-trunk signoff clean
 
 # Flow stages
-synth floorplan place cts route finish:
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 # Core size from the synthesized netlist
@@ -43,6 +45,30 @@ bench:
 # Every step runs even after a failure, and any failure fails the target
 ci:
 	$(MAKE) -k model bench check-setup check-floorplan paths early
+
+# Own checks on the final layout and netlist
+scan-sim:
+	scripts/scan_shift_sim.sh -r $(REPORTS)/scan_chains.rpt $(RESULTS)/6_final.v
+
+xcheck:
+	scripts/xcheck_sim.sh $(RESULTS)/6_final.v
+
+bist-sim:
+	scripts/bist_netlist_sim.sh $(RESULTS)/6_final.v
+
+check-trunk:
+	CHECK_DB=$(CURDIR)/$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_trunk.tcl
+
+em-check:
+	python3 scripts/em_check.py build/signoff/chnl/ir --def $(RESULTS)/6_final.def
+
+# Sign-off from a clean checkout: the flow to GDS, then every check. Each
+# step runs even after a failure, and any failure fails the target.
+signoff: finish
+	status=0; \
+	signoff run signoff/chnl.toml -j 8 || status=1; \
+	$(MAKE) -k em-check scan-sim xcheck bist-sim check-trunk check-floorplan || status=1; \
+	exit $$status
 
 # Any other flow target, such as clean_floorplan or gui_floorplan
 Makefile: ;

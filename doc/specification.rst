@@ -586,8 +586,15 @@ The Metal5 straps of the grid run in the central region and the south band,
 not over the macro groups, so Metal5 over the macros stays free for the buses
 that cross them. Over each turned macro the TopMetal1 straps follow its supply
 pins, because its VDDARRAY! pins form a band only 18.9 um wide that a regular
-pitch misses. The strap widths and pitches are to be sized from the measured
-peak power.
+pitch misses.
+
+The first grid has Metal1 rails of 0.44 um, Metal5 straps of 1.80 um at a
+pitch of 45.36 um (placed between two rails, because a strap over a rail
+blocks that rail's via stack), and TopMetal1 straps of 2.20 um at a pitch of
+40 um. These widths are a first cut. They are to be sized from the measured
+peak power, because a first static analysis of the placed block (default
+activity, fed at the ten pads) put the straps and vias next to the pads at
+several times the electromigration limit of the requirements.
 
 Unit interfaces
 ---------------

@@ -49,14 +49,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# Facing macros put about 680 pins on a pair of 784 um edges. Channels of
+# 60 um overflowed in global routing (22,000 overflow after ten extra
+# iterations), so the channels are 100 um.
+export MACRO_CHANNEL_WIDTH = 100.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/supply_pads.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -1,7 +1,10 @@
 # Routing capacity by layer
 
-# Keep Metal2 and Metal3 free for pin access. These are set here and not
-# for placement, because the placer would inflate cells against them.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Keep part of Metal2 and Metal3 free for pin access. The macro channels carry
+# about 680 macro pins on each 784 um pair of edges, so the reserve is kept
+# small there; higher reserves (0.65, 0.5, 0.15) overflowed in every channel.
+# These are set here and not for placement, because the placer would inflate
+# cells against them.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.1

@@ -1,6 +1,6 @@
 # Macro floorplan
 
-set channel_width 60.0
+set channel_width $::env(MACRO_CHANNEL_WIDTH)
 set back_gap 0.96
 set keepout 15.12
 

@@ -4,7 +4,7 @@ set target_utilization 52.0
 set utilization_tolerance 1.0
 set target_aspect 1.6
 set aspect_tolerance 0.01
-set channel_width 60.0
+set channel_width $::env(MACRO_CHANNEL_WIDTH)
 set channel_tolerance 0.5
 set back_gap_max 2.0
 set keepout_min 10.0

@@ -1,0 +1,616 @@
+# Clock trunk
+
+# ORFS sources this file inside a procedure, so the trunk keeps its state
+# in a namespace of its own.
+namespace eval clock_trunk {
+  variable buffer_master sg13g2_buf_16
+  variable ndr_name CLK_TRUNK_2W2S
+  variable trunk_layers {Metal4 Metal5}
+  variable max_fanout 8
+  variable max_stage 350.0
+  variable branch_margin 20.0
+  variable lloyd_rounds 4
+  variable pad_rounds 4
+
+  variable block
+  variable dbu
+  variable nodes {}
+  variable chain {}
+  variable trunk_nets {}
+  variable tap_nets {}
+}
+
+proc clock_trunk::um {value} {
+  variable dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc clock_trunk::center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_trunk::loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_trunk::mean {values} {
+  return [expr {round([tcl::mathop::+ {*}$values] / double([llength $values]))}]
+}
+
+# Snap a point to the nearest row and site
+proc clock_trunk::legal_spot {x y width} {
+  variable block
+  set best ""
+  set best_distance ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set snapped [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+      set best [list $snapped [$box yMin] [$row getOrient]]
+    }
+  }
+  return $best
+}
+
+# Add a buffer of the trunk, driven by parent_net, with its own output net
+proc clock_trunk::add_buffer {name x y parent_net {kind trunk}} {
+  variable block
+  variable buffer_master
+  variable nodes
+  variable trunk_nets
+  variable tap_nets
+
+  if {[$block findInst ${name}_buf] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    utl::error FLW 902 "clock trunk: $name exists already"
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
+  lassign [legal_spot $x $y [$master getWidth]] legal_x legal_y orient
+  $inst setOrient $orient
+  $inst setLocation $legal_x $legal_y
+  $inst setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $parent_net
+    } else {
+      $iterm connect $net
+    }
+  }
+
+  dict set nodes $name [dict create inst $inst net $net x $legal_x y $legal_y kind $kind sinks 0]
+  if {$kind eq "tap"} {
+    lappend tap_nets $net
+  }
+  lappend trunk_nets $net
+  return $net
+}
+
+# Run a chain of repeaters from a driven net to a point, the last one at the point
+proc clock_trunk::run_to {prefix last parent_net from_x from_y to_x to_y} {
+  variable max_stage
+  variable dbu
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $max_stage)))}]
+  set net $parent_net
+  for {set i 1} {$i <= $stages} {incr i} {
+    set x [expr {round($from_x + ($to_x - $from_x) * double($i) / $stages)}]
+    set y [expr {round($from_y + ($to_y - $from_y) * double($i) / $stages)}]
+    set name [expr {$i == $stages ? $last : "${prefix}_$i"}]
+    set net [add_buffer $name $x $y $net]
+  }
+  return $net
+}
+
+# Sort sinks into taps: a tap in each channel at the height of its macros'
+# clock pins for sinks inside a group, and central and south taps moved to
+# the middle of their own sinks for the rest
+proc clock_trunk::plan_taps {sinks geometry} {
+  variable lloyd_rounds
+
+  set channels [dict get $geometry channels]
+  set taps {}
+  foreach channel $channels {
+    lappend taps [dict merge $channel [dict create region channel sinks {}]]
+  }
+  set channel_count [llength $taps]
+  foreach seed [dict get $geometry seeds] {
+    lappend taps [dict create region [lindex $seed 0] x [lindex $seed 1] y [lindex $seed 2] sinks {}]
+  }
+
+  set free {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set side ""
+    dict for {name group} [dict get $geometry groups] {
+      if {$x >= [dict get $group lx] && $x <= [dict get $group ux] && $y >= [dict get $group bottom]} {
+        set side $name
+      }
+    }
+    if {$side eq ""} {
+      lappend free $sink
+      continue
+    }
+    set best ""
+    set best_distance ""
+    for {set i 0} {$i < $channel_count} {incr i} {
+      set tap [lindex $taps $i]
+      if {[dict get $tap side] ne $side} continue
+      set distance [expr {abs($x - [dict get $tap x]) + abs($y - [dict get $tap y])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set tap [lindex $taps $best]
+    dict lappend tap sinks $sink
+    lset taps $best $tap
+  }
+
+  set band_top [dict get $geometry band_top]
+  set central_lx [dict get $geometry central_lx]
+  set central_ux [dict get $geometry central_ux]
+  for {set round 0} {$round <= $lloyd_rounds} {incr round} {
+    set members [lrepeat [llength $taps] {}]
+    foreach sink $free {
+      lassign $sink iterm x y
+      set best ""
+      set best_distance ""
+      for {set i $channel_count} {$i < [llength $taps]} {incr i} {
+        set tap [lindex $taps $i]
+        set distance [expr {abs($x - [dict get $tap x]) + abs($y - [dict get $tap y])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    for {set i $channel_count} {$i < [llength $taps]} {incr i} {
+      set tap [lindex $taps $i]
+      set own [lindex $members $i]
+      dict set tap sinks $own
+      if {[llength $own] && $round < $lloyd_rounds} {
+        set x [mean [lmap sink $own {lindex $sink 1}]]
+        set y [mean [lmap sink $own {lindex $sink 2}]]
+        if {[dict get $tap region] eq "south"} {
+          set y [expr {min($y, $band_top)}]
+        } else {
+          set x [expr {min(max($x, $central_lx), $central_ux)}]
+          set y [expr {max($y, $band_top)}]
+        }
+        dict set tap x $x
+        dict set tap y $y
+      }
+      lset taps $i $tap
+    }
+  }
+
+  set planned {}
+  foreach tap $taps {
+    if {[llength [dict get $tap sinks]]} {
+      lappend planned $tap
+    }
+  }
+  return $planned
+}
+
+# Branch buffers from the hub and the taps behind them
+proc clock_trunk::distribute {prefix tap_prefix taps hub_net south_parent geometry} {
+  variable branch_margin
+  variable dbu
+  variable nodes
+
+  set hub_y [dict get $geometry hub_y]
+  set south_y [dict get $geometry south_y]
+  set branches {}
+  foreach tap $taps {
+    set region [dict get $tap region]
+    set branch [expr {$region eq "channel" ? [dict get $tap side] : $region}]
+    dict lappend branches $branch $tap
+  }
+
+  set built {}
+  foreach branch {west east central south} {
+    if {![dict exists $branches $branch]} continue
+    set own [dict get $branches $branch]
+    switch $branch {
+      west {
+        set x [expr {[dict get $geometry groups west ux] + round($branch_margin * $dbu)}]
+        set y $hub_y
+      }
+      east {
+        set x [expr {[dict get $geometry groups east lx] - round($branch_margin * $dbu)}]
+        set y $hub_y
+      }
+      central {
+        set x [mean [lmap tap $own {dict get $tap x}]]
+        set y [mean [lmap tap $own {dict get $tap y}]]
+      }
+      south {
+        set x [mean [lmap tap $own {dict get $tap x}]]
+        set y $south_y
+      }
+    }
+    set parent [expr {$branch eq "south" ? $south_parent : $hub_net}]
+    set branch_net [add_buffer ${prefix}_$branch $x $y $parent]
+
+    set number 0
+    foreach tap $own {
+      if {[dict get $tap region] eq "channel"} {
+        set name ${tap_prefix}_channel_[dict get $tap index]
+      } else {
+        set name ${tap_prefix}_${branch}_[incr number]
+      }
+      set net [add_buffer $name [dict get $tap x] [dict get $tap y] $branch_net tap]
+      foreach sink [dict get $tap sinks] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict set nodes $name sinks [llength [dict get $tap sinks]]
+      dict set nodes $name label [expr {[dict get $tap region] eq "channel" ? [dict get $tap label] : $branch}]
+      lappend built $name
+    }
+  }
+  return $built
+}
+
+# Add padding buffers in front of the early taps. A tap's latency is taken
+# as its arrival plus three quarters of a stage for each halving of its
+# clusters of 8, which matched the tree builder's leaves on this block, so
+# that small taps get a few buffers more.
+proc clock_trunk::arrivals {taps} {
+  estimate_parasitics -placement
+  set arrival {}
+  foreach name $taps {
+    dict set arrival $name [get_property [get_pins ${name}_buf/A] arrival_max_rise]
+  }
+  return $arrival
+}
+
+proc clock_trunk::leaf {name stage} {
+  variable nodes
+  set clusters [expr {max(1.0, [dict get $nodes $name sinks] / 8.0)}]
+  return [expr {0.75 * $stage * log($clusters) / log(2.0)}]
+}
+
+proc clock_trunk::pad_name {name number} {
+  return [string map {clk_tap_ clk_trunk_} $name]_pad_$number
+}
+
+proc clock_trunk::pad_count {name} {
+  variable nodes
+  return [llength [lsearch -all -glob [dict keys $nodes] [pad_name $name *]]]
+}
+
+proc clock_trunk::balance {taps} {
+  variable nodes
+  variable chain
+  variable pad_rounds
+  variable trunk_layers
+
+  # Time the trunk on its own layers. The platform's clock wire is several
+  # times as resistive as the trunk's, and would call for too many pads
+  # behind the long branches.
+  set_wire_rc -clock -layers $trunk_layers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set first [get_property [get_pins [lindex $chain 0]_buf/A] arrival_max_rise]
+  set last [get_property [get_pins [lindex $chain end]_buf/X] arrival_max_rise]
+  set stage [expr {($last - $first) / [llength $chain]}]
+
+  # Pad up to the latest tap of the first round. That round counts a pad
+  # as a stage, the later ones as measured, and all of them round down, so
+  # that an early overshoot cannot push the target up.
+  set pad_delay $stage
+  set previous {}
+  set target ""
+  for {set round 1} {$round <= $pad_rounds} {incr round} {
+    set arrival [arrivals $taps]
+    if {[dict size $previous]} {
+      set delay 0.0
+      set count 0
+      dict for {name before} $previous {
+        set added [expr {[pad_count $name] - [lindex $before 1]}]
+        if {$added > 0} {
+          set delay [expr {$delay + [dict get $arrival $name] - [lindex $before 0]}]
+          incr count $added
+        }
+      }
+      if {$count} {
+        set pad_delay [expr {$delay / $count}]
+      }
+    }
+    set latency [dict map {name time} $arrival {expr {$time + [leaf $name $stage]}}]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $latency]]
+    }
+    set previous [dict map {name time} $arrival {list $time [pad_count $name]}]
+
+    set added 0
+    foreach name $taps {
+      set count [expr {int(($target - [dict get $latency $name]) / $pad_delay + 0.3)}]
+      for {set i 0} {$i < $count} {incr i} {
+        set input ""
+        foreach iterm [[dict get $nodes $name inst] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input $iterm
+          }
+        }
+        set net [add_buffer [pad_name $name [expr {[pad_count $name] + 1}]] [dict get $nodes $name x] \
+          [dict get $nodes $name y] [$input getNet]]
+        $input disconnect
+        $input connect $net
+        incr added
+      }
+    }
+    puts [format "Clock trunk: balance round %d, stage %.3f ns, pad %.3f ns, latest tap %.3f ns, %d pads added" \
+      $round $stage $pad_delay $target $added]
+    if {!$added} break
+  }
+
+  set arrival [arrivals $taps]
+  puts [format "%-28s %6s %5s %10s %10s %9s %9s  %s" tap sinks pads x_um y_um arrival estimate serves]
+  foreach name $taps {
+    set node [dict get $nodes $name]
+    puts [format "%-28s %6d %5d %10.2f %10.2f %9.3f %9.3f  %s" $name [dict get $node sinks] [pad_count $name] \
+      [um [dict get $node x]] [um [dict get $node y]] [dict get $arrival $name] \
+      [expr {[dict get $arrival $name] + [leaf $name $stage]}] [dict get $node label]]
+  }
+
+  # Restore the platform's wire parasitics as the flow loaded them
+  unset_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
+proc clock_trunk::build {} {
+  variable block
+  variable dbu
+  variable nodes
+  variable chain
+  variable trunk_nets
+  variable tap_nets
+  variable trunk_layers
+  variable ndr_name
+  variable max_fanout
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+
+  if {![info exists ::env(CTS_ARGS)] || [string trim $::env(CTS_ARGS)] eq ""} {
+    utl::error FLW 903 "clock trunk: set CTS_ARGS, the leaves are built with -clk_nets"
+  }
+  if {[lsearch -exact $::env(CTS_ARGS) -clk_nets] >= 0} {
+    utl::error FLW 904 "clock trunk: CTS_ARGS must not hold -clk_nets, the trunk adds it"
+  }
+
+  # Clone inverters ahead of the tree, so the net list below stays valid
+  repair_clock_inverters
+
+  # Find the clock port and its net
+  if {[get_clocks -quiet clk] eq ""} {
+    utl::error FLW 905 "clock trunk: no clock named clk"
+  }
+  set ports [get_property [get_clocks clk] sources]
+  if {[llength $ports] != 1} {
+    utl::error FLW 906 "clock trunk: clk has [llength $ports] sources, expected its port"
+  }
+  set port [$block findBTerm [get_full_name [lindex $ports 0]]]
+  if {$port eq "NULL"} {
+    utl::error FLW 907 "clock trunk: the source of clk is not a port"
+  }
+  set root_net [$port getNet]
+  lassign [center [$port getBBox]] port_x port_y
+
+  # Sort the sinks and find the clock gates among them
+  set clock_nets [sta::find_all_clk_nets]
+  set sinks {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set gated ""
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] in $clock_nets} {
+        set gated [$out getNet]
+      }
+    }
+    lassign [center [$iterm getBBox]] x y
+    if {$gated ne ""} {
+      lappend gates [list $iterm $x $y $gated]
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} {
+    utl::error FLW 908 "clock trunk: clk drives no sinks"
+  }
+  puts "Clock trunk: clk port at ([um $port_x], [um $port_y]), [llength $sinks] sinks, [llength $gates] clock gates"
+
+  # Macro groups, west and east of the die's middle
+  set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set strips [dict create west {} east {}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set side [expr {[lindex [center [$inst getBBox]] 0] < $die_middle ? "west" : "east"}]
+    dict lappend strips $side $inst
+  }
+
+  # Channels between the strips, with their clock pins' height
+  set groups {}
+  set channels {}
+  set band_top [$core yMax]
+  set index 0
+  foreach side {west east} {
+    set members [dict get $strips $side]
+    if {![llength $members]} {
+      utl::error FLW 909 "clock trunk: no macros in the $side group"
+    }
+    set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
+    set bottom [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
+    set band_top [expr {min($band_top, $bottom)}]
+    dict set groups $side [dict create lx [[[lindex $members 0] getBBox] xMin] \
+      ux [[[lindex $members end] getBBox] xMax] bottom $bottom]
+
+    foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
+      set gap_lx [[$left getBBox] xMax]
+      set gap_ux [[$right getBBox] xMin]
+      if {[um [expr {$gap_ux - $gap_lx}]] < 10.0} continue
+      set ys {}
+      foreach inst [list $left $right] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $clock_nets} {
+            lappend ys [lindex [center [$iterm getBBox]] 1]
+          }
+        }
+      }
+      if {![llength $ys]} {
+        utl::error FLW 910 "clock trunk: no clock pins on [$left getName] or [$right getName]"
+      }
+      lappend channels [dict create side $side index [incr index] x [expr {($gap_lx + $gap_ux) / 2}] \
+        y [mean $ys] label "[$left getName] / [$right getName]"]
+    }
+  }
+  set hub_y [mean [lmap channel $channels {dict get $channel y}]]
+  puts "Clock trunk: [llength $channels] channels, branches at [um $hub_y] um, south band below [um $band_top] um"
+
+  # Central taps start on a 3 by 2 grid, south taps at a sixth, half and
+  # five sixths of the core's width
+  set central_lx [dict get $groups west ux]
+  set central_ux [dict get $groups east lx]
+  set south_y [expr {([$core yMin] + $band_top) / 2}]
+  set seeds {}
+  foreach fy {0.25 0.75} {
+    foreach fx {0.1667 0.5 0.8333} {
+      lappend seeds [list central [expr {round($central_lx + $fx * ($central_ux - $central_lx))}] \
+        [expr {round($band_top + $fy * ([$core yMax] - $band_top))}]]
+    }
+  }
+  foreach fx {0.1667 0.5 0.8333} {
+    lappend seeds [list south [expr {round([$core xMin] + $fx * ([$core xMax] - [$core xMin]))}] $south_y]
+  }
+  set geometry [dict create groups $groups channels $channels seeds $seeds band_top $band_top \
+    central_lx $central_lx central_ux $central_ux hub_y $hub_y south_y $south_y]
+
+  # Root at the port, east along the south band, north to the hub
+  set run_y [expr {min($port_y, $band_top - round(20.0 * $dbu))}]
+  set root_x [expr {[$core xMin] + round(5.0 * $dbu)}]
+  set net [add_buffer clk_trunk_root $root_x $run_y $root_net]
+  set corner_net [run_to clk_trunk_run clk_trunk_corner $net $root_x $run_y $die_middle $run_y]
+  set hub_net [run_to clk_trunk_spine clk_trunk_hub $corner_net $die_middle $run_y $die_middle $hub_y]
+  set chain [lsearch -all -inline -regexp [dict keys $nodes] {^clk_trunk_(root|run_\d+|corner|spine_\d+|hub)$}]
+
+  # Branches and taps of clk, the south branch straight from the corner
+  set taps [distribute clk_trunk clk_tap [plan_taps $sinks $geometry] $hub_net $corner_net $geometry]
+
+  # Each clock gate takes a tap from the corner and drives a hub and
+  # branches of its own, since its tree starts a gate's delay late
+  set number 0
+  foreach gate $gates {
+    lassign $gate iterm x y gated_net
+    incr number
+    set gate_tap [add_buffer clk_tap_gate_$number $x $y $corner_net tap]
+    $iterm disconnect
+    $iterm connect $gate_tap
+    dict set nodes clk_tap_gate_$number sinks 1
+    dict set nodes clk_tap_gate_$number label "gate [[$iterm getInst] getName]"
+
+    set gated_sinks {}
+    foreach load [$gated_net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [center [$load getBBox]] load_x load_y
+      lappend gated_sinks [list $load $load_x $load_y]
+    }
+    set gated_hub [add_buffer clk_trunk_gated_${number}_hub $x $y $gated_net]
+    lappend trunk_nets $gated_net
+    set gated_taps [distribute clk_trunk_gated_$number clk_tap_gated_$number [plan_taps $gated_sinks $geometry] \
+      $gated_hub $gated_hub $geometry]
+    set taps [concat $taps $gated_taps]
+  }
+
+  # Pad the early taps, the gates' own taps aside
+  balance $taps
+
+  # Check the fanout of every trunk net, the port's net included
+  set trunk_all [concat [list $root_net] $trunk_nets]
+  foreach net $trunk_all {
+    set count [loads $net]
+    if {$count > $max_fanout && $net ni $tap_nets} {
+      utl::error FLW 911 "clock trunk: [$net getName] drives $count loads, more than $max_fanout"
+    }
+    if {$count == 0} {
+      utl::error FLW 912 "clock trunk: [$net getName] drives nothing"
+    }
+  }
+
+  # Double width and spacing on the trunk layers
+  set ndr [$block findNonDefaultRule $ndr_name]
+  if {$ndr eq "NULL"} {
+    set ndr [odb::dbTechNonDefaultRule_create $block $ndr_name]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set rule [odb::dbTechLayerRule_create $ndr $layer]
+      if {[$layer getName] in $trunk_layers} {
+        $rule setWidth [expr {2 * [$layer getWidth]}]
+        $rule setSpacing [expr {2 * [$layer getSpacing]}]
+      } else {
+        $rule setWidth [$layer getWidth]
+      }
+    }
+  }
+  foreach net $trunk_all {
+    $net setNonDefaultRule $ndr
+  }
+
+  # Keep the trunk out of repair, and route it and the upper levels of
+  # the leaves on the trunk layers. Supplies are joined first, because
+  # global_connect skips instances that are marked do not touch.
+  global_connect
+  foreach net $trunk_all {
+    if {$net ni $tap_nets} {
+      $net setDoNotTouch 1
+    }
+  }
+  dict for {name node} $nodes {
+    [dict get $node inst] setDoNotTouch 1
+  }
+  set_routing_layers -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
+
+  # Hand the taps and the other clocks to the tree builder
+  set leaf_nets {}
+  foreach net [concat $tap_nets [sta::find_all_clk_nets]] {
+    if {$net ni $tap_nets && $net in $trunk_all} continue
+    set name [$net getName]
+    if {$name ni $leaf_nets && [loads $net] > 1} {
+      lappend leaf_nets $name
+    }
+  }
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $leaf_nets]]
+
+  puts "Clock trunk: [dict size $nodes] buffers, [llength $trunk_all] nets on $ndr_name, [llength $tap_nets] taps"
+  puts "Clock trunk: leaves from [llength $leaf_nets] nets: $leaf_nets"
+}
+
+clock_trunk::build
