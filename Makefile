@@ -40,7 +40,7 @@ model:
 	python3 model/test_model.py
 
 bench:
-	signoff run signoff/chnl.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/chnl.toml --only lock,design,bench,mutants,coverage -j 8
 
 # Every step runs even after a failure, and any failure fails the target
 ci:

@@ -54,3 +54,21 @@ is the standard-cell area that the flow reports, macros included.
      - n/a
      - n/a
      - n/a
+   * - :doc:`r05_first_global_route`
+     - b7a3904 and changes
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 32,260 to 17,798
+     - n/a
+     - n/a
+   * - :doc:`r06_channels_and_via_stacks`
+     - f05b08e
+     - global route, stopped
+     - -0.180 after the tree (-0.30 placed)
+     - -7.2 after the tree (-0.57 placed)
+     - met (0.05 margin)
+     - 11,691 after 15 extra iterations
+     - not routed
+     - 1,574,309 after the tree

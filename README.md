@@ -70,7 +70,7 @@ as signed off. `build/` holds every result and is never committed.
     make ci
 
 runs what CI runs: the model's self-test, `signoff run signoff/chnl.toml
---only lock,design,bench,mutants`, the flow through placement with its
+--only lock,design,bench,mutants,coverage`, the flow through placement with its
 constraint, legality and supply checks, the floorplan check, the named-path
 report and `signoff run --early` on the placed database.
 
