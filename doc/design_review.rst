@@ -93,8 +93,9 @@ named by their plusargs (see the test plan).
      - moderate
      - The tck chain takes its falling-edge flops first, stitched by the
        project's own script.
-     - the scan shift simulation through every chain of the final netlist
-       (not built yet)
+     - the scan shift simulation through every chain
+       (``scripts/scan_shift_sim.sh``), passed on netlists after the clock
+       tree; the routed netlist does not exist yet
    * - 10
      - The cell estimate lay below its own floors for the multipliers.
      - moderate
@@ -136,7 +137,7 @@ named by their plusargs (see the test plan).
      - serious
      - The bsr controls are held low while ``test_mode`` is high.
      - ``+test=tap`` (EXTEST, then ``test_mode`` high); the scan shift
-       simulation is to check it too (not built yet)
+       simulation checks the controls low through every shift
    * - 16
      - After ``rst_n`` in mid-packet the sequencer goes on with the rest of
        the packet, which the cleared parser takes as a header.

@@ -335,7 +335,10 @@ What the testbench does not check
   ``workload64`` case is not played.
 * BIST fail detection. No memory fault can be injected from the ports, so
   every pass is expected to end without a fail bit, and MBIST_CTRL runs only
-  with all ten memories selected.
+  with all ten memories selected. ``scripts/bist_netlist_sim.sh`` runs BIST
+  through the TAP on a netlist with a faulty memory model and requires that
+  memory's fail bit (passed on the synthesized netlist and on netlists after
+  the clock tree).
 * The scan chains beyond their ends, and ``test_mode`` with a running
   datapath. The tap run shifts three patterns from every ``scan_in`` to its
   ``scan_out`` with ``test_mode`` and ``scan_en`` high, long enough to fill a

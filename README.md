@@ -10,37 +10,47 @@ hooks.
 
 ![Placed block](runs/placed.png)
 
-The placed block (run r03): the west macro group (history and taps) and the
+The placed block (run r06): the west macro group (history and taps) and the
 east group (bin buffer and tone engine) stand as turned strips flush with the
 north edge, with the logic between and below them.
 
 ## Targets and results
 
-Not signed off. The figures come from commit b7a3904 unless a row says
-otherwise; each names its run in [runs/](runs/runs.rst).
+Not signed off. Each figure names its run in [runs/](runs/runs.rst); the
+bench figures come from `signoff run --only lock,design,bench,mutants,coverage`
+at commit f05b08e, the layout figures from run r06 at the same commit.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload` (signoff bench) |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload` |
 | Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, all runs |
-| Bench runs | all pass | 12 of 12 | signoff `--only lock,design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | pass, 7 survivors listed in the test plan | signoff `--only mutants` |
+| Bench runs | all pass | 12 of 12 | signoff bench |
+| Mutants | 26 of 30 and 14 of 20 caught | pass, survivors listed in the test plan | signoff mutants |
+| Coverage | 90% of lines and branches | 99.5% of lines, 96.7% of branches | signoff coverage |
 | Cells | about 31,000 | 47,100 before buffering and scan | r01 |
 | Outline | 1.6 to 1 at 52% | 2129.28 x 1330.56 um, 51.93% at the floorplan | r01, floorplan check |
-| Placed setup, func, slow corner | WNS no worse than -0.36 ns | -0.20 ns (TNS -0.45 ns) | r03 |
-| Setup after routing, hold at slow and fast | met | not run yet | |
-| Static IR drop per rail | under 2% at 1.25 times the peak power | not run yet | |
-| Straps and vias | under 70% of half the LEF's DC limit | not run yet | |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | not built yet | |
-| DRC and LVS | clean | not run yet | |
+| Placed setup, func, slow corner | WNS no worse than -0.36 ns | -0.30 ns (TNS -0.57 ns) | r06 |
+| Setup after the clock tree | met | -0.180 ns (TNS -7.2 ns), at the SRAM capture flops | r06 |
+| Hold after the clock tree | met | met with a 0.05 ns margin | r06 |
+| Global route | no overflow | 11,691 after 15 extra iterations, over the macros | r06 |
+| Setup and hold after routing, every mode and corner | met | not routed yet | |
+| Static IR drop per rail | under 2% at 1.25 times the peak power | not measured by sign-off yet | |
+| Straps and vias | under 70% of half the LEF's DC limit | not measured on the final grid; a first estimate on the placed block was several times over next to the pads | |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | not in the flow yet | |
+| DRC and LVS | clean | not run | |
 
 ## What is open
 
-* The block is placed but not yet routed, so no sign-off run of timing,
-  layout or decks exists. Items stand in [signoff/pending](signoff/pending).
+* Global routing overflows over the macros, where Metal5 is the only layer
+  that crosses them (run r06). The block is therefore not routed, and no
+  sign-off run of timing after routing, layout, IR drop or decks exists.
+* After the clock tree the stock tree clocks the macros about 0.6 ns after
+  their capture flops, so the SRAM reads fail setup by up to 0.18 ns. The
+  designed trunk is written (flow/clock_trunk.tcl) but not yet in the flow.
+* The grid is a first cut, to be sized from the measured peak power.
 * The cell count is 1.5 times the plan (the specification, Cell estimate).
-* Scan chains are replaced but not stitched, the clock trunk is not built,
-  and the grid is not yet sized from measured power.
+* Scan chains are stitched, and the scan shift and four-state simulations
+  pass on netlists taken after the clock tree, not yet on a routed one.
 
 ## Layout of the repository
 
