@@ -62,8 +62,13 @@ iterations:
 The overflow left is horizontal and lies over the macros, which only Metal5
 crosses. The most is over ``tap_ram_1``, the easternmost west macro, which
 every bus of the west group crosses on its way to the filter bank, and over
-``state_ram`` and ``sine_ram`` in the east group. Detailed routing was not
-started. The next steps are to free more of Metal5 over the macros (fewer or
+``state_ram`` and ``sine_ram`` in the east group. A diagnostic global route of the same database with every via stack over
+the macros removed (1,424 vias) still overflowed by 7,164 after 10 extra
+iterations. Most of its 4,088 overflowing gcells lie over the macros and are
+given no horizontal capacity at all (``capacity:0``), although the macros'
+LEF obstructs only Metal1 to Metal4. So the via stacks are only part of the
+cause, and why the global router sees no Metal5 capacity over the turned
+macros is still to be found. Detailed routing was not started. The next steps are to free more of Metal5 over the macros (fewer or
 narrower stacks, with the current density checked), to capture and select
 the history columns in their channels so fewer wires cross, and to read the
 congestion again at global route.
