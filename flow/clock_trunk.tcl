@@ -4,6 +4,7 @@
 # in a namespace of its own.
 namespace eval clock_trunk {
   variable buffer_master sg13g2_buf_16
+  variable macro_pattern RM_IHPSG13_*
   variable ndr_name CLK_TRUNK_2W2S
   variable trunk_layers {Metal4 Metal5}
   variable max_fanout 8
@@ -271,9 +272,9 @@ proc clock_trunk::distribute {prefix tap_prefix taps hub_net south_parent geomet
 }
 
 # Add padding buffers in front of the early taps. A tap's latency is taken
-# as its arrival plus three quarters of a stage for each halving of its
-# clusters of 8, which matched the tree builder's leaves on this block, so
-# that small taps get a few buffers more.
+# as its arrival plus 0.45 of a stage for each doubling of its clusters of
+# 8, which matched the extracted leaves of the tree builder on this block,
+# so that small taps get a few buffers more.
 proc clock_trunk::arrivals {taps} {
   estimate_parasitics -placement
   set arrival {}
@@ -286,7 +287,7 @@ proc clock_trunk::arrivals {taps} {
 proc clock_trunk::leaf {name stage} {
   variable nodes
   set clusters [expr {max(1.0, [dict get $nodes $name sinks] / 8.0)}]
-  return [expr {0.75 * $stage * log($clusters) / log(2.0)}]
+  return [expr {0.45 * $stage * log($clusters) / log(2.0)}]
 }
 
 proc clock_trunk::pad_name {name number} {
@@ -392,6 +393,7 @@ proc clock_trunk::build {} {
   variable trunk_layers
   variable ndr_name
   variable max_fanout
+  variable macro_pattern
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -402,8 +404,10 @@ proc clock_trunk::build {} {
   if {![info exists ::env(CTS_ARGS)] || [string trim $::env(CTS_ARGS)] eq ""} {
     utl::error FLW 903 "clock trunk: set CTS_ARGS, the leaves are built with -clk_nets"
   }
-  if {[lsearch -exact $::env(CTS_ARGS) -clk_nets] >= 0} {
-    utl::error FLW 904 "clock trunk: CTS_ARGS must not hold -clk_nets, the trunk adds it"
+  foreach option {-clk_nets -apply_ndr} {
+    if {[lsearch -exact $::env(CTS_ARGS) $option] >= 0} {
+      utl::error FLW 904 "clock trunk: CTS_ARGS must not hold $option, the trunk adds it"
+    }
   }
 
   # Clone inverters ahead of the tree, so the net list below stays valid
@@ -453,7 +457,7 @@ proc clock_trunk::build {} {
   set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
   set strips [dict create west {} east {}]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![string match $macro_pattern [[$inst getMaster] getName]]} continue
     set side [expr {[lindex [center [$inst getBBox]] 0] < $die_middle ? "west" : "east"}]
     dict lappend strips $side $inst
   }
@@ -584,21 +588,19 @@ proc clock_trunk::build {} {
     $net setNonDefaultRule $ndr
   }
 
-  # Keep the trunk out of repair, and route it and the upper levels of
-  # the leaves on the trunk layers. Supplies are joined first, because
-  # global_connect skips instances that are marked do not touch.
+  # Join the supplies, keep repair off the trunk, and hold the trunk and
+  # the upper levels of the leaves to the trunk layers. The router offers
+  # a layer range only for all clock nets that drive no register.
   global_connect
   foreach net $trunk_all {
     if {$net ni $tap_nets} {
       $net setDoNotTouch 1
     }
   }
-  dict for {name node} $nodes {
-    [dict get $node inst] setDoNotTouch 1
-  }
   set_routing_layers -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 
-  # Hand the taps and the other clocks to the tree builder
+  # Hand the taps and the other clocks to the tree builder. Its own rule
+  # for root nets would replace the trunk's on the taps, so it gets none.
   set leaf_nets {}
   foreach net [concat $tap_nets [sta::find_all_clk_nets]] {
     if {$net ni $tap_nets && $net in $trunk_all} continue
@@ -607,7 +609,7 @@ proc clock_trunk::build {} {
       lappend leaf_nets $name
     }
   }
-  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $leaf_nets]]
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -apply_ndr none -clk_nets $leaf_nets]]
 
   puts "Clock trunk: [dict size $nodes] buffers, [llength $trunk_all] nets on $ndr_name, [llength $tap_nets] taps"
   puts "Clock trunk: leaves from [llength $leaf_nets] nets: $leaf_nets"

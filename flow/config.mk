@@ -72,6 +72,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Finishing
 # Fill cells only: the kit's decap cells break rule M1.b beside some cells.

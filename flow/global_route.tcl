@@ -1,5 +1,11 @@
 # Routing capacity by layer
 
+# Give the global router TopMetal1 with none of its capacity, as at the
+# floorplan (flow/fastroute.tcl), so that Metal5 keeps its capacity over
+# the macros. Detailed routing keeps signals on Metal2 to Metal5.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+
 # Keep part of Metal2 and Metal3 free for pin access. The macro channels carry
 # about 680 macro pins on each 784 um pair of edges, so the reserve is kept
 # small there; higher reserves (0.65, 0.5, 0.15) overflowed in every channel.

@@ -72,3 +72,12 @@ is the standard-cell area that the flow reports, macros included.
      - 11,691 after 15 extra iterations
      - not routed
      - 1,574,309 after the tree
+   * - :doc:`r07_metal5_over_macros`
+     - this record's commit
+     - global route
+     - -0.168
+     - -0.5
+     - met (0.052)
+     - 0
+     - detailed routing running
+     - not recorded
