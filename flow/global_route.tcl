@@ -1,8 +1,9 @@
 # Routing capacity by layer
 
-# Give the global router TopMetal1 with none of its capacity, as at the
-# floorplan (flow/fastroute.tcl), so that Metal5 keeps its capacity over
-# the macros. Detailed routing keeps signals on Metal2 to Metal5.
+# Give the global router TopMetal1 with none of its capacity. With Metal5 as
+# its top layer it gives Metal5 no capacity over a macro that blocks Metal4
+# below it, and the turned macros can then be crossed nowhere. Detailed
+# routing keeps signals on Metal2 to Metal5 (flow/detail_route.tcl).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
