@@ -73,7 +73,7 @@ is the standard-cell area that the flow reports, macros included.
      - not routed
      - 1,574,309 after the tree
    * - :doc:`r07_metal5_over_macros`
-     - 35a214d
+     - 6cdb539
      - global route
      - -0.168
      - -0.5

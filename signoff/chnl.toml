@@ -4,9 +4,13 @@ include = "signoff/chnl.limits.toml"
 design = "design.json"
 patience = 4
 
+# The stage whose database is judged: a run on an earlier stage is no sign-off
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/chnl_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/chnl_top/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/chnl_top/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/chnl_top/base/6_final.gds"
 
 # Modes
@@ -41,3 +45,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin after the floorplan and stitches the chains between scan_in and the scan_out gates after global placement"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_in.adc_valid", "u_adc_in.gap_flag", "u_cfg.cfg_error", "u_mbist.bist_hold", "u_mbist.mbist_busy", "u_mbist.mbist_done"]
+reason = "STATUS flags and the BIST state, each a level that the TAP reads through a two-flop synchronizer on tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_ctrl"]
+to = ["u_mbist.u_run_sync.stage_1"]
+reason = "the run bit of MBIST_CTRL reaches clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_ctrl"]
+to = ["u_mbist.select"]
+reason = "the memory select is held in MBIST_CTRL and taken by clk only when the synchronized run rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits are held from the end of a pass and captured only while the synchronized done is high"
