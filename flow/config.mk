@@ -64,8 +64,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The designed trunk (flow/clock_trunk.tcl) adds -apply_ndr none and
+# -clk_nets for its taps. CTS_ARGS replaces CTS_CLUSTER_SIZE and
+# CTS_BUF_DISTANCE, so their values stand here as flags: 8 sinks a cluster
+# keeps IHP's fanout limit of 8.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -5,6 +5,11 @@ set trunk_layers {Metal4 Metal5}
 set trunk_pattern {^clk_(trunk|tap)_.*_buf$}
 set tap_pattern {^clk_tap_.*_buf$}
 
+# A wire below the trunk layers is pin access if both its ends lie this close
+# to pins of its own net. Every trunk buffer has its pins on Metal1, and the
+# padding buffers in front of a tap stand next to each other.
+set pin_reach 10.0
+
 if {[info exists ::env(CHECK_DB)]} {
   set db_file $::env(CHECK_DB)
 } else {
@@ -75,6 +80,7 @@ while {[llength $queue]} {
   set queue [lrange $queue 1 end]
   if {$net in $trunk_nets} continue
   lappend trunk_nets $net
+  set stray {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -83,7 +89,7 @@ while {[llength $queue]} {
       if {$is_tap && $out ne "NULL" && [$out getNet] ne "NULL" && [drives_trunk [$out getNet] $trunk_pattern]} {
         lappend queue [list [$out getNet] 0]
       } elseif {!$is_tap} {
-        fail "trunk net [$net getName] drives [$inst getName], which is not a trunk buffer"
+        lappend stray [$inst getName]
       }
       continue
     }
@@ -95,6 +101,9 @@ while {[llength $queue]} {
     set tap [regexp $tap_pattern [$inst getName]]
     incr taps $tap
     lappend queue [list [$out getNet] $tap]
+  }
+  if {[llength $stray]} {
+    fail "trunk net [$net getName] drives [llength $stray] cells that are not trunk buffers, such as [join [lrange $stray 0 2] {, }]"
   }
 }
 if {$buffers == 0 || $taps == 0} {
@@ -163,6 +172,31 @@ proc segments_off_layers {net layers} {
   return $found
 }
 
+# Distance from a box to the nearest of a net's pins
+proc pin_gap {x1 y1 x2 y2 pins} {
+  set gap ""
+  foreach pin $pins {
+    set dx [expr {max(0, max([$pin xMin] - max($x1, $x2), min($x1, $x2) - [$pin xMax]))}]
+    set dy [expr {max(0, max([$pin yMin] - max($y1, $y2), min($y1, $y2) - [$pin yMax]))}]
+    set distance [expr {max($dx, $dy)}]
+    if {$gap eq "" || $distance < $gap} {
+      set gap $distance
+    }
+  }
+  return $gap
+}
+
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  return $pins
+}
+
 # Routed wires, or failing that the global route's guides
 set routed 0
 set guided 0
@@ -174,49 +208,49 @@ foreach net $trunk_nets {
     incr guided
   }
 }
-set names [lmap layer $layers {$layer getName}]
 if {$routed} {
   if {$routed < [llength $trunk_nets]} {
     fail "[expr {[llength $trunk_nets] - $routed}] trunk nets have no routed wires"
   }
   set off 0
+  set access 0
+  set longest 0.0
+  set reach [expr {round($pin_reach * $dbu)}]
   foreach net $trunk_nets {
     if {[$net getWire] eq "NULL"} continue
-    set segments [segments_off_layers $net $layers]
-    if {[llength $segments]} {
+    set pins [pins_of $net]
+    set far {}
+    foreach segment [segments_off_layers $net $layers] {
+      lassign $segment name x1 y1 x2 y2
+      set gap [pin_gap $x1 $y1 $x1 $y1 $pins]
+      set other [pin_gap $x2 $y2 $x2 $y2 $pins]
+      if {$gap ne "" && max($gap, $other) <= $reach} {
+        incr access
+        set longest [expr {max($longest, (abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu))}]
+      } else {
+        lappend far [format "%s (%.2f %.2f)-(%.2f %.2f)" $name [expr {double($x1) / $dbu}] \
+          [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+      }
+    }
+    if {[llength $far]} {
       incr off
-      set shown [lmap segment [lrange $segments 0 2] {
-        lassign $segment name x1 y1 x2 y2
-        format "%s (%.2f %.2f)-(%.2f %.2f)" $name [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-          [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]
-      }]
-      fail "[$net getName] has [llength $segments] wires off [join $trunk_layers /]: [join $shown {, }]"
+      fail "[$net getName] has [llength $far] wires off [join $trunk_layers /] away from its pins: [join [lrange $far 0 2] {, }]"
     }
   }
   if {!$off} {
-    pass "routed trunk wires only on [join $trunk_layers { and }] ($routed nets)"
+    pass [format "routed trunk wires on %s only, apart from %d pin access wires of up to %.2f um (%d nets)" \
+      [join $trunk_layers { and }] $access $longest $routed]
   }
 } elseif {$guided} {
   # A guide off the trunk layers is allowed only where it reaches a pin
   set off 0
   foreach net $trunk_nets {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getBBox]
-    }
+    set pins [pins_of $net]
     foreach guide [$net getGuides] {
       if {[$guide getLayer] in $layers} continue
       set box [$guide getBox]
-      set reaches 0
-      foreach pin $pins {
-        if {[$box overlaps $pin]} {
-          set reaches 1
-        }
-      }
-      if {!$reaches} {
+      set gap [pin_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins]
+      if {$gap eq "" || $gap > 0} {
         incr off
         fail "[$net getName] has a guide on [[$guide getLayer] getName] away from its pins"
         break
