@@ -81,3 +81,12 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - detailed routing running
      - not recorded
+   * - :doc:`r08_first_routed_block`
+     - 04cfdcd
+     - GDS and whole sign-off
+     - -0.333 (sign-off, slow)
+     - see the record
+     - -0.080 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - see the record

@@ -8,49 +8,52 @@ decimate-by-two FIR. It is hardened flat in IHP SG13G2 with ten SRAM macros,
 from SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The placed block (run r06): the west macro group (history and taps) and the
+The routed block (run r08): the west macro group (history and taps) and the
 east group (bin buffer and tone engine) stand as turned strips flush with the
-north edge, with the logic between and below them.
+north edge, with the logic between and below them. Buses cross the macros on
+Metal5 (red).
 
 ## Targets and results
 
-Not signed off. Each figure names its run in [runs/](runs/runs.rst); the
-bench figures come from `signoff run --only lock,design,bench,mutants,coverage`
-at commit f05b08e, the layout figures from run r06 at the same commit.
+Not signed off: the last whole sign-off run ended SIGNOFF FAIL on the items
+listed in [signoff/pending](signoff/pending). Each figure names its run in
+[runs/](runs/runs.rst). The sign-off figures come from run r08 at commit
+04cfdcd (the flow of run r07 with the stock clock tree, routed and streamed
+to GDS); the commits after it add the designed clock trunk and a bench fix,
+and no whole run of them exists yet.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload` |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r08 |
 | Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, all runs |
-| Bench runs | all pass | 12 of 12 | signoff bench |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, survivors listed in the test plan | signoff mutants |
-| Coverage | 90% of lines and branches | 99.5% of lines, 96.7% of branches | signoff coverage |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.5% lines, 96.7% branches, mutants pass | r08 |
+| Equivalence, RTL match, crossings, structure | pass | pass | r08 |
 | Cells | about 31,000 | 47,100 before buffering and scan | r01 |
 | Outline | 1.6 to 1 at 52% | 2129.28 x 1330.56 um, 51.93% at the floorplan | r01, floorplan check |
 | Placed setup, func, slow corner | WNS no worse than -0.36 ns | -0.30 ns (TNS -0.57 ns) | r06 |
-| Setup after the clock tree | met | -0.180 ns (TNS -7.2 ns), at the SRAM capture flops | r06 |
-| Hold after the clock tree | met | met with a 0.05 ns margin | r06 |
-| Global route | no overflow | 11,691 after 15 extra iterations, over the macros | r06 |
-| Setup and hold after routing, every mode and corner | met | not routed yet | |
-| Static IR drop per rail | under 2% at 1.25 times the peak power | not measured by sign-off yet | |
-| Straps and vias | under 70% of half the LEF's DC limit | not measured on the final grid; a first estimate on the placed block was several times over next to the pads | |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | not in the flow yet | |
-| DRC and LVS | clean | not run | |
+| Setup after routing, slow corner | met | -0.333 ns, 7 endpoints (stock tree) | r08 |
+| Hold after routing, slow and fast | met | -0.046 ns at slow, -0.080 ns at fast | r08 |
+| Port skew | at most 0.5 ns | 0.536 ns at 3 of 134 port registers | r08 |
+| Routing, antennas, LVS | clean | clean | r08 |
+| DRC | clean | see runs/r08 | r08 |
+| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 2.78% on VDD, 2.76% on VSS | r08 |
+| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | 10,472 segments and vias over, worst ratio 6.2 | r08, em_check |
+| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r08, own scripts |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | in the flow since r08; not yet in a whole run | |
 
 ## What is open
 
-* Global routing overflows over the macros, where Metal5 is the only layer
-  that crosses them (run r06). The block is therefore not routed, and no
-  sign-off run of timing after routing, layout, IR drop or decks exists.
-* After the clock tree the stock tree clocks the macros about 0.6 ns after
-  their capture flops, so the SRAM reads fail setup by up to 0.18 ns. The
-  designed trunk is written (flow/clock_trunk.tcl) but not yet in the flow.
-* The grid is a first cut, to be sized from the measured peak power.
+* Setup and hold after routing, and port skew, miss with the stock clock
+  tree. The designed trunk (flow/clock_trunk.tcl) met setup and hold after
+  the tree on the same placement, and a whole run with it is the next step.
+* The grid is a first cut: the static drop is 2.78% against 1.6%, and the
+  current density is several times over next to the pads. It is to be sized
+  from run r08's power.
+* Slew and capacitance at the macros' bit-mask and output pins.
 * The cell count is 1.5 times the plan (the specification, Cell estimate).
-* Scan chains are stitched, and the scan shift and four-state simulations
-  pass on netlists taken after the clock tree, not yet on a routed one.
+* RTL freeze is not declared.
 
 ## Layout of the repository
 
@@ -83,6 +86,14 @@ runs what CI runs: the model's self-test, `signoff run signoff/chnl.toml
 --only lock,design,bench,mutants,coverage`, the flow through placement with its
 constraint, legality and supply checks, the floorplan check, the named-path
 report and `signoff run --early` on the placed database.
+
+    make signoff
+
+rebuilds the block to GDS and runs the whole sign-off and the project's own
+checks: the current density (`make em-check`), the scan shift simulation
+(`make scan-sim`), the four-state simulation (`make xcheck`), BIST on the
+final netlist with a faulty memory (`make bist-sim`), the clock trunk rule
+(`make check-trunk`) and the floorplan check. It takes about two hours.
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` run the
 flow's stages; `make paths` reports the SRAM reads, converter inputs and tone
