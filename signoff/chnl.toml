@@ -7,11 +7,13 @@ patience = 4
 # The stage whose database is judged: a run on an earlier stage is no sign-off
 [vars]
 stage = "6_final"
+# The flow variant (FLOW_VARIANT) whose results are judged
+variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/chnl_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/chnl_top/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/chnl_top/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/chnl_top/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/chnl_top/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/chnl_top/$variant/6_final.gds"
 
 # Modes
 
