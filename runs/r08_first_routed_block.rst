@@ -47,7 +47,14 @@ constraints. ``signoff run signoff/chnl.toml -j 8`` gave:
        outputs while its scan path check shifted the TAP's flops, a fault of
        that new check in the bench
    * - drc
-     - see below
+     - fail: 822 markers of NW.b1 (PWell width between NWell regions of
+       different nets under 1.8 um), around the east macros
+   * - record
+     - fail: no row in runs/signoff.csv yet
+
+The workload's power is 102.3 mW (54.8 mW of it in the clock tree, 4.8 mW
+in the macros), with 62,636 placed cells, 58.4% utilization after routing
+and 4.44 m of signal wire. The whole run took 1,584 s, most of it DRC.
 
 The project's own checks on the same database:
 

@@ -37,7 +37,7 @@ and no whole run of them exists yet.
 | Hold after routing, slow and fast | met | -0.046 ns at slow, -0.080 ns at fast | r08 |
 | Port skew | at most 0.5 ns | 0.536 ns at 3 of 134 port registers | r08 |
 | Routing, antennas, LVS | clean | clean | r08 |
-| DRC | clean | see runs/r08 | r08 |
+| DRC | clean | 822 markers of NW.b1 | r08 |
 | Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 2.78% on VDD, 2.76% on VSS | r08 |
 | Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | 10,472 segments and vias over, worst ratio 6.2 | r08, em_check |
 | Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r08, own scripts |
@@ -52,6 +52,8 @@ and no whole run of them exists yet.
   current density is several times over next to the pads. It is to be sized
   from run r08's power.
 * Slew and capacitance at the macros' bit-mask and output pins.
+* DRC reports 822 markers of NW.b1 (well spacing) around the east macros.
+* The workload's power is 102.3 mW, 54.8 mW of it in the clock tree.
 * The cell count is 1.5 times the plan (the specification, Cell estimate).
 * RTL freeze is not declared.
 
