@@ -517,6 +517,13 @@ clock pins, and to taps in the central region and the south band. The trunk is
 routed at double width and spacing on Metal4 and Metal5. The leaves are built
 from the trunk's taps. tck has its own small tree near the south edge.
 
+The trunk is built of sg13g2_buf_16 with repeaters at most 350 um apart. Each
+channel tap stands at the mean height of its macros' clock pins, and every
+clk sink hangs on its nearest tap. The tone engine's clock gate has a tap of
+its own, and its gated clock drives a second trunk with its own hub, branches
+and taps. Taps that the trunk reaches early get padding buffers ahead of
+them, so that all taps see about the same latency.
+
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps over the whole core. The macros' Metal4 supply pins join the TopMetal1
 straps through stacked vias. Each rail's supply pins are TopMetal2 pads at its
