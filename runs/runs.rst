@@ -90,3 +90,12 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - 0 router violations
      - see the record
+   * - :doc:`r09_clock_trunk`
+     - 2581746
+     - GDS, timing sign-off only
+     - -0.931 (sign-off, slow)
+     - see the record
+     - -0.046 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - see the record

@@ -41,13 +41,15 @@ and no whole run of them exists yet.
 | Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 2.78% on VDD, 2.76% on VSS | r08 |
 | Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | 10,472 segments and vias over, worst ratio 6.2 | r08, em_check |
 | Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r08, own scripts |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | in the flow since r08; not yet in a whole run | |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | every trunk net on the rule; one tap net has 18.7 um on Metal3 | r09 |
+| Setup and hold with the trunk | met | setup -0.931 ns (8 endpoints), hold -0.046 ns (1 endpoint); clocks check passes | r09 |
 
 ## What is open
 
-* Setup and hold after routing, and port skew, miss with the stock clock
-  tree. The designed trunk (flow/clock_trunk.tcl) met setup and hold after
-  the tree on the same placement, and a whole run with it is the next step.
+* Setup and hold after routing miss. With the stock tree (r08) port skew
+  misses too. With the designed trunk (r09, timing only) the clocks check
+  passes, hold misses at one endpoint, and setup misses by 0.931 ns on the
+  sine table's address; a whole sign-off run with the trunk is still to do.
 * The grid is a first cut: the static drop is 2.78% against 1.6%, and the
   current density is several times over next to the pads. It is to be sized
   from run r08's power.
