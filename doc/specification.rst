@@ -524,6 +524,15 @@ its own, and its gated clock drives a second trunk with its own hub, branches
 and taps. Taps that the trunk reaches early get padding buffers ahead of
 them, so that all taps see about the same latency.
 
+A padded tap and its padding buffers stand in one column, one buffer a row,
+the first pad farthest from the tap, and are held FIRM through legalization.
+Each pad's output pin is then about 2 um across and one row from the next
+input, so that these nets need no routing below Metal4 beyond pin access.
+When the pads were left to the legalizer, it spread them over 20 um and moved
+some taps up to 250 um from their pads, and the router joined two such pads
+with a 10.6 um Metal3 wire. A gate's tap that shares its channel's spot is
+moved one cell width aside.
+
 The tree builder then builds the leaves below each tap with clusters of at
 most 8 sinks. On a tap with few registers it builds no clusters, and its root
 buffer can then drive more than 8 leaf buffers. After the tree is built,

@@ -19,6 +19,7 @@ namespace eval clock_trunk {
   variable chain {}
   variable trunk_nets {}
   variable tap_nets {}
+  variable fixed_boxes {}
 }
 
 proc clock_trunk::um {value} {
@@ -299,11 +300,101 @@ proc clock_trunk::pad_count {name} {
   return [llength [lsearch -all -glob [dict keys $nodes] [pad_name $name *]]]
 }
 
+# Stack a tap's padding buffers in a column over or under it, one row each,
+# the first pad farthest away, so that each pad's output pin lies within a
+# few microns of the next input. Left to the legalizer, pads piled on one
+# spot were spread over 20 um and their taps moved up to 250 um away, and
+# the router joined such pads with long Metal3 wires. The column and the tap
+# are held FIRM, so that legalization moves the logic around them instead.
+proc clock_trunk::overlaps {box x y width height} {
+  return [expr {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y}]
+}
+
+proc clock_trunk::free_row {x y width height skip} {
+  variable block
+  variable nodes
+  variable fixed_boxes
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $y || [$box xMin] > $x || $x + $width > [$box xMax]} continue
+    foreach area $fixed_boxes {
+      if {[overlaps $area $x $y $width $height]} {
+        return ""
+      }
+    }
+    dict for {other node} $nodes {
+      set inst [dict get $node inst]
+      if {$inst in $skip || [$inst getPlacementStatus] ne "FIRM"} continue
+      if {[overlaps [$inst getBBox] $x $y $width $height]} {
+        return ""
+      }
+    }
+    return [$row getOrient]
+  }
+  return ""
+}
+
+proc clock_trunk::stack_pads {name} {
+  variable nodes
+  set tap [dict get $nodes $name inst]
+  set count [pad_count $name]
+  if {!$count} return
+  set master [$tap getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$tap getLocation] tap_x tap_y
+  set own [list $tap]
+  for {set number 1} {$number <= $count} {incr number} {
+    lappend own [dict get $nodes [pad_name $name $number] inst]
+  }
+
+  # Try the tap's own spot first, then spots a cell width aside, since a
+  # gate's tap can share its channel's spot
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+    set x [expr {$tap_x + $shift * $width}]
+    set tap_orient [free_row $x $tap_y $width $height $own]
+    if {$tap_orient eq ""} continue
+    foreach step [list $height [expr {-$height}]] {
+      set spots [list [list $tap_y $tap_orient]]
+      for {set number 1} {$number <= $count} {incr number} {
+        set row_y [expr {$tap_y + ($count - $number + 1) * $step}]
+        set orient [free_row $x $row_y $width $height $own]
+        if {$orient eq ""} break
+        lappend spots [list $row_y $orient]
+      }
+      if {[llength $spots] <= $count} continue
+      foreach inst $own spot $spots {
+        lassign $spot row_y orient
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+      }
+      return
+    }
+  }
+  utl::error FLW 913 "clock trunk: no free column of [expr {$count + 1}] rows at $name"
+}
+
 proc clock_trunk::balance {taps} {
+  variable block
   variable nodes
   variable chain
   variable pad_rounds
   variable trunk_layers
+
+  # Macros, blockages and other fixed cells that a column of pads must miss
+  variable fixed_boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend fixed_boxes [$blockage getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend fixed_boxes [$inst getBBox]
+    }
+  }
 
   # Time the trunk on its own layers. The platform's clock wire is several
   # times as resistive as the trunk's, and would call for too many pads
@@ -359,6 +450,7 @@ proc clock_trunk::balance {taps} {
         $input connect $net
         incr added
       }
+      stack_pads $name
     }
     puts [format "Clock trunk: balance round %d, stage %.3f ns, pad %.3f ns, latest tap %.3f ns, %d pads added" \
       $round $stage $pad_delay $target $added]
