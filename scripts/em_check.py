@@ -588,10 +588,12 @@ def check(options, say, finish):
             raise CheckError(f"{net} has no special wiring in {options.layout.name}")
         for layer, box in wires[net] + pins[net]:
             shapes.add((net, layer), box, "strap")
+    cells = Index()
     for instance, master, corner, orientation in read_components(sections.get("COMPONENTS", ""), macros):
         macro = macros[master]
         offset = (corner[0] - macro["origin"][0] * units, corner[1] - macro["origin"][1] * units)
         size = (macro["size"][0] * units, macro["size"][1] * units)
+        cells.add("cell", place_rect((0, 0, *size), size, orientation, offset), instance.replace("\\", ""))
         for net in nets:
             for pin, pin_shapes in macro["pins"].items():
                 if pin in wildcards[net] or (instance, pin) in members[net]:
@@ -639,6 +641,8 @@ def check(options, say, finish):
         say(text)
     say()
     failures = []
+    if over:
+        conservation(options.ir, nets, over, cells, units, say, failures)
     if unmatched:
         failures.append("segments that lie on no strap, pin or via of the layout: "
                         + ", ".join(f"{len(places)} on {layer}" for layer, places in sorted(unmatched.items())))
@@ -656,6 +660,78 @@ def check(options, say, finish):
         return finish("FAIL")
     say(f"em_check: PASS, worst ratio {max(entry['ratio'] for entry in worst.values()):.3f}")
     return finish("PASS")
+
+
+# Tell the over-limit items whose current the solver's own output conserves
+# The solver writes each segment's current without its sign. Within a series
+# chain of segments the current stays the same, and at the node where a chain
+# ends, the largest branch can exceed the sum of the others only by the current
+# of the cells there. An item whose chain ends at a node that breaks this by
+# more than half of the item's current is counted as unconserved. Every over
+# item still fails the check.
+def conservation(folder, nets, over, cells, units, say, failures):
+    slack = 0.5 * units
+    for net in sorted({item["net"] for item in over}):
+        script = folder / f"{net}.tcl"
+        if not script.is_file():
+            failures.append(f"conservation not judged: no {script.name} with the cell powers")
+            return
+        found = re.search(r"set ::so::watts \[list (.*?)\]\n", script.read_text())
+        if not found:
+            failures.append(f"conservation not judged: no cell powers in {script.name}")
+            return
+        volts = re.search(r'set ::so::volts "([^"]+)"', script.read_text())
+        values = re.findall(r'"((?:[^"\\]|\\.)*)"', found.group(1))
+        supply = number(volts.group(1), "supply voltage") if volts else 0.0
+        if supply <= 0.0 or len(values) % 2:
+            failures.append(f"conservation not judged: cell powers or voltage unreadable in {script.name}")
+            return
+        amperes = {values[i].replace("\\", ""): number(values[i + 1], "cell power") / supply
+                   for i in range(0, len(values), 2)}
+
+        branches, adjacent = [], defaultdict(list)
+        with open(folder / f"{net}.current.csv", newline="") as stream:
+            for row in csv.DictReader(stream):
+                ends = tuple((row[f"Node{side} Layer"], round(float(row[f"Node{side} X location"]) * units),
+                              round(float(row[f"Node{side} Y location"]) * units)) for side in (0, 1))
+                adjacent[ends[0]].append(len(branches))
+                adjacent[ends[1]].append(len(branches))
+                branches.append((ends, abs(float(row["Current"]))))
+        by_ends = {ends: index for index, (ends, _) in enumerate(branches)}
+
+        def chain_end(node, index):
+            while len(adjacent[node]) == 2:
+                following = adjacent[node][0] if adjacent[node][1] == index else adjacent[node][1]
+                if abs(branches[following][1] - branches[index][1]) > 0.01 * branches[index][1]:
+                    break
+                ends = branches[following][0]
+                node = ends[1] if ends[0] == node else ends[0]
+                index = following
+            return node
+
+        def excess(node):
+            currents = [branches[index][1] for index in adjacent[node]]
+            cell_current = sum(amperes.get(name, 0.0) for _, name in cells.at("cell", node[1], node[2], slack))
+            return 2 * max(currents) - sum(currents) - cell_current
+
+        items = [item for item in over if item["net"] == net]
+        kept = []
+        for item in items:
+            index = by_ends.get(item["nodes"])
+            if index is None:
+                failures.append(f"conservation not judged: {net} item at {item['place']} not found again")
+                return
+            current = branches[index][1]
+            if item["kind"] == "via" or max(excess(chain_end(node, index)) for node in item["nodes"]) <= 0.5 * current:
+                kept.append(item)
+        worst = max((item["ratio"] for item in kept), default=0.0)
+        say(f"Conservation on {net}: {len(items) - len(kept)} of {len(items)} over items lie on chains that end "
+            f"at a node where the solver's current exceeds the other branches and the cells there by more than "
+            f"half of it; {len(kept)} do not" + (f" (worst ratio {worst:.3f})" if kept else ""))
+        for item in sorted(kept, key=lambda item: -item["ratio"])[:5]:
+            say(f"Conserved over: {item['net']} {item['layer']} {item['on']} {item['current']:.4g} mA against "
+                f"{item['limit']:.4g} mA (ratio {item['ratio']:.3f}) at {item['place']}")
+    say()
 
 
 def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted):
@@ -723,7 +799,7 @@ def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted
     place = (f"({first[1] / units:g}, {first[2] / units:g})" if kind == "via" else
              f"({first[1] / units:g}, {first[2] / units:g}) to ({second[1] / units:g}, {second[2] / units:g})")
     item = {"net": net, "layer": layer, "kind": kind, "on": holder, "current": current, "limit": limit,
-            "ratio": ratio, "place": place}
+            "ratio": ratio, "place": place, "nodes": (first, second)}
     if layer not in worst or ratio > worst[layer]["ratio"]:
         worst[layer] = item
     if ratio > 1.0:
