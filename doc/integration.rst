@@ -8,7 +8,7 @@ edge and has its test access on the south edge. Supply enters only through ten
 TopMetal2 pads, the taps of the chip grid. This guide gives what you need to
 place, supply, clock, time and test the four instances.
 
-The figures come from run r11, which is not signed off (see the README). The
+The figures come from run r12, which is not signed off (see the README). The
 included tables are generated from the final database and the sign-off outputs
 and say in their first lines what they were made from. After a new run, renew
 them all with ``make integration-figures RUN=NAME``.
@@ -46,7 +46,7 @@ which holds all ten pads at the ideal supply:
 .. include:: supply_taps.rst
 
 The picture (``make ir-map``) shows the worst drop in every 5 um square, the
-macros in grey and the pads in black. In run r11 the drop is largest at the
+macros in grey and the pads in black. In run r12 the drop is largest at the
 east edge beside ``sine_ram``, far from the north pads.
 
 IR budget
@@ -64,7 +64,7 @@ Power
 -----
 
 The workload power of one instance, taken from sign-off's per-instance power
-at the typical corner, splits as follows (``make power-split``). In run r11
+at the typical corner, splits as follows (``make power-split``). In run r12
 about half of it is the clock tree, and most of that is the internal power of the
 tree's own ``sg13g2_buf_16`` cells.
 
@@ -434,11 +434,11 @@ carries. A port that is timed on one side only fails. Both sides are compared
 at nominal delay, as the models are written, and the differences with the
 derates are printed beside them.
 
-The views of run r11 (variant ``base_eco2``) agree on all 128 ports at both
-corners. The largest differences, model minus block, were 0.045 ns (hold at
-``bsr_capture``) at slow_1p08V_125C and -0.020 ns (``rst_n``) at
+The views of run r12 (variant ``base_eco``) agree on all 128 ports at both
+corners. The largest differences, model minus block, were 0.047 ns (hold at
+``bsr_capture``) at slow_1p08V_125C and -0.023 ns (``rst_n``) at
 fast_1p32V_m40C. On the tone outputs and the converter and configuration
-inputs the differences are 2 ps or less.
+inputs the differences are 4 ps or less.
 
 What the abstract and the timing model leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -117,6 +117,15 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 984,325 cells, 595,446 macros
+   * - :doc:`r12_padding_columns_release`
+     - 4dbf7a3
+     - release run: GDS, repair, whole sign-off, views and own checks
+     - +0.207 (sign-off, slow)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 984,290 cells, 595,446 macros
 
 RTL freeze
 ----------

@@ -10,47 +10,48 @@ hooks.
 
 ![Routed block](runs/routed.png)
 
-The routed and repaired block (run r11): the west macro group (history and
+The routed and repaired block (run r12): the west macro group (history and
 taps) and the east group (bin buffer and tone engine) stand as turned strips
 flush with the north edge, with the logic between and below them. Buses cross
 the macros on Metal5 (red).
 
 ## Release 1.0
 
-Release 1.0 is commit bae0c9d, whose database is run r11's repaired
-variant `base_eco2`. It is not signed off. The command's whole run on that
-database ended `SIGNOFF OPEN chnl (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`, but two of the project's own checks fail
-(current density and the clock trunk's layers), each listed in
-[signoff/pending](signoff/pending), so `signoff run --release` was not run.
-Run r11 built the block from a clean clone of commit dc907f3 with an empty
-build folder. Its route stage ran again at commit bfe070e after the new trunk
-pass stopped on a cleared variable, and the post-route repair ran at the
-margins that commit f52cdab makes the defaults. The hand-off views
-(`make views`) were built from that database and agree with the block
-(runs/r11_clock_split_trunk_route_margins.rst).
+Release 1.0 is commit 4dbf7a3, built by run r12: one `make signoff` from a
+clean clone of that commit with an empty build folder, in 107 minutes
+(runs/r12_padding_columns_release.rst). It is not signed off. The command's
+whole run on the repaired database ended `SIGNOFF OPEN chnl (not signed off):
+27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults,
+record` (the clone had no lock beside it; `signoff run --only lock` with the
+lock beside it passed). The open goal is the aspect-ratio tool row, and of the
+project's own checks only em_check fails. Both stand in
+[signoff/pending](signoff/pending) with their cause, so `signoff run
+--release` was not run. The hand-off views were built and checked in the same
+run. Later commits change only em_check's report, signoff/pending, the
+documents and runs/.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r11 |
-| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, r11 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 96.7% (control 95%) | r11 |
-| Equivalence, RTL match, crossings, structure | pass | pass | r11 |
-| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,295 by sign-off's count (buffers and ties aside), 61,747 placed | r01, r11 |
-| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.600), 51.94% at the floorplan | r11, floorplan check |
-| Placed setup, func, slow corner | WNS no worse than -0.36 ns | +0.19 ns, TNS 0 | r11 |
-| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.198 ns (func and mbist; shift +2.57 ns) | r11 |
-| Hold after routing, every mode and corner | met | +0.039 ns at fast, +0.141 ns at slow | r11 |
-| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 2.10 ns (slow) and 0.95 ns (fast) at the port registers; port skew 0.16 ns (func), 0.26 ns (shift); clock pin slew at most 78 ps | r11 |
-| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass, largest clock fanout 8 | r11 |
-| Routing, antennas, DRC, LVS | clean | clean: DRC (862 rules), LVS, antennas, routing | r11 |
-| Workload power | | 96.7 mW, 49.4 mW of it in the clock tree (doc/integration.rst, Power) | r11 |
-| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 1.20% on VDD, 1.29% on VSS (1.51% and 1.61% at 1.25 times) | r11 |
-| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | 214 Metal1 cell pins and rails over, worst ratio 2.11; every other layer within (worst TopVia1 0.81) | r11, em_check |
-| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r11, own scripts |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | every trunk net on the rule; one net keeps a 10.6 um Metal3 wire | r11, check_trunk |
-| Hand-off views | abstract and model agree with the block | 128 ports within 50 ps at both corners (worst 0.045 ns) | r11, `make views` |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r12 |
+| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, r12 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 96.7% (control 95%) | r11, passed again in r12 |
+| Equivalence, RTL match, crossings, structure | pass | pass | r12 |
+| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,295 by sign-off's count (buffers and ties aside), 61,752 placed | r01, r12 |
+| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.600), 51.94% at the floorplan | r12, floorplan check |
+| Placed setup, func, slow corner | WNS no worse than -0.36 ns | +0.19 ns, TNS 0 | r12 |
+| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.207 ns (func and mbist; shift +2.66 ns) | r12 |
+| Hold after routing, every mode and corner | met | +0.045 ns at fast, +0.118 ns at slow | r12 |
+| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 2.09 ns (slow) and 0.95 ns (fast) at the port registers; port skew 0.15 ns (func), 0.26 ns (shift); clock pin slew at most 70 ps | r12 |
+| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass, largest clock fanout 8 | r12 |
+| Routing, antennas, DRC, LVS | clean | clean: DRC (862 rules), LVS, antennas, routing | r12 |
+| Workload power | | 96.7 mW, 49.4 mW of it in the clock tree (doc/integration.rst, Power) | r12 |
+| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 1.24% on VDD, 1.33% on VSS (1.55% and 1.66% at 1.25 times) | r12 |
+| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | 209 Metal1 cell pins and rails over, worst ratio 2.11, 207 of them on currents that the IR solver does not conserve; every other layer within (worst TopVia1 0.80) | r12, em_check |
+| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r12, own scripts |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | pass: every trunk net on the rule and routed on Metal4 and Metal5 apart from pin access | r12, check_trunk |
+| Hand-off views | abstract and model agree with the block | 128 ports within 50 ps at both corners (worst 0.047 ns) | r12, `make views` |
 
 The SDC sets no clock-path slew limit, so no own script reads clock slew;
 sign-off's electrical check holds every pin, clock pins included, to the
@@ -60,16 +61,18 @@ library limits.
 
 * Current density: Metal1 cell pins and rails in the band below the east
   macros carry up to 2.11 times the limit of the requirements in the IR
-  solver's currents. Most of the overloaded items are the solver's paths
-  through cell pin fingers, where its currents are not conserved, and three
-  grid changes did not close it (runs/r11_clock_split_trunk_route_margins.rst).
-* Trunk layers: one trunk net between two padding buffers keeps a 10.6 um
-  Metal3 wire into its load's pin, although the trunk is routed alone on
-  Metal4 and Metal5.
+  solver's currents. In run r12, 207 of the 209 over items lie on chains
+  whose current the solver's own output does not conserve, and the other two
+  (worst 1.167) lie on the pin of a cell that draws 0.5 uA. The item stands
+  in signoff/pending as a tool row, with em_check and its conservation split
+  standing in, and it still fails. Three grid changes had not closed it
+  (runs/r11_clock_split_trunk_route_margins.rst,
+  runs/r12_padding_columns_release.rst).
 * The locked goal on the die's aspect ratio divides figures (width_um,
   height_um) that `signoff run` does not measure, so its goals check errors.
   It stands in signoff/pending as a tool row, and the floorplan check stands
-  in for it (2129.28 x 1330.56 um, aspect 1.6003, against 1.59 to 1.61).
+  in for it (2129.28 x 1330.56 um, aspect 1.6003, against 1.59 to 1.61). It
+  was tried again with signoff 1.6d in run r12, with the same error.
 * The timing model leaves out the block's own 5% OCV on its setup and hold
   values (doc/integration.rst).
 * Mutant 101 survives: its only effect is extra writes of 0 to word 0 just
@@ -139,7 +142,7 @@ views and what they leave out are described in
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` run the
 flow's stages; `make paths` reports the SRAM reads, converter inputs and tone
-outputs by name. `make integration-figures RUN=r11` renews the generated
+outputs by name. `make integration-figures RUN=r12` renews the generated
 tables of the integration guide (doc/integration.rst) and the IR drop picture
 from the final database and sign-off's outputs of the named run; its parts
 are `make pin-table`, `ir-map`, `power-split`, `clock-latency` and
