@@ -50,6 +50,13 @@ ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 30
 ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN ?= 0.04
+# Repair rounds end once setup at the slow corner, hold at every corner and
+# the slowest clock pin meet these, or after ECO_ROUNDS rounds. The clock
+# limit stands 5 ps inside the tree's slew target (make clock-tree).
+ECO_ROUNDS ?= 3
+ECO_SETUP_TARGET ?= 0.16
+ECO_HOLD_TARGET ?= 0.02
+ECO_CLOCK_SLEW_LIMIT ?= 0.145
 ECO_WIRE_CAP_SCALES ?= slow 1.12 fast 0.88
 
 eco: finish
@@ -57,6 +64,8 @@ eco: finish
 	ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
 	ECO_WIRE_CAP_SCALES="$(ECO_WIRE_CAP_SCALES)" \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

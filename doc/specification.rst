@@ -618,6 +618,19 @@ Balance
    delay, and after the tree is built and sized, on the measured mean arrival
    at each tap's sinks, both at the slow corner.
 
+   Then pads move up the trunk (``clock_trunk::hoist_all``). Where every
+   balanced node below a branch point (a trunk buffer that drives more than
+   one trunk node) has k pads or more in front of it, k pads come off each of
+   them and k pads go in front of the branch point, from the lowest branch
+   points up. Latencies stay as they were, but the moved pads lie on the clock
+   path that launch and capture share between those nodes, where the 5% OCV
+   derates cancel in clock reconvergence pessimism removal. With every tap
+   padded to the latest one, 7 to 14 pads of about 0.09 ns each stood in
+   front of each tap in run r15, and the worst setup path (from tap south_1 to
+   tap south_2) shared only 0.74 ns of its 3.3 ns clock path. The taps are
+   padded once more afterwards on their measured arrivals, since a pad in
+   front of a trunk buffer drives a larger input than one in front of a tap.
+
    A padded tap and its padding buffers stand in one column, one buffer a row,
    the first pad farthest from the tap, and are held FIRM through
    legalization. Each pad's output pin is then about 2 um across and one row
@@ -835,20 +848,41 @@ the next, when the two stand at different potentials, is not counted.
 Post-route repair
 -----------------
 
-The routed block is repaired once more on its extracted wires (``make eco``,
+The routed block is repaired on its extracted wires (``make eco``,
 ``flow/eco.tcl``), because the global router's estimates miss the detours that
 the macro channels force. The stage extracts the routed wires with the kit's
 rules in a session of its own, scales their capacitance by 1.12 at the slow
-corner and 0.88 at the fast corner as sign-off does, and then repairs slew and
-capacitance (20% margin for slew, 30% for capacitance), fanout, setup (0.2 ns margin) and hold (0.04 ns
-margin). New and resized cells are legalized with every other cell locked, the
-nets whose pins changed or moved are rerouted, and the result is the flow
-variant ``base_eco``, streamed to GDS as the finish stage does. Sign-off and the
-project's own checks judge that variant.
+corner and 0.88 at the fast corner as sign-off does, and then repairs in
+rounds. Each round:
+
+* sizes up each clock driver below the trunk whose slowest load pin is over
+  0.145 ns at the slow corner, one size, or two above 1.5 times that, since
+  the tree was sized on placement estimates (see Clock tree);
+* repairs slew and capacitance (20% margin for slew, 30% for capacitance),
+  fanout, setup (0.2 ns margin) and hold (0.04 ns margin);
+* legalizes new and resized cells with every other cell locked, and routes
+  the nets whose pins changed or moved;
+* routes the trunk again on its own layers, and repairs antennas, routing the
+  trunk again after each antenna pass (see below);
+* extracts the result and times it.
+
+The rounds end once setup at the slow corner is at least 0.16 ns, hold at
+every corner at least 0.02 ns and every clock pin within 0.145 ns, or after
+three rounds (``ECO_ROUNDS``, ``ECO_SETUP_TARGET``, ``ECO_HOLD_TARGET``,
+``ECO_CLOCK_SLEW_LIMIT`` in the ``Makefile``). A round's repair times the nets
+that it changes on their placement estimate, and their routes can come out
+longer: in run r15 the one round then in the flow repaired a filter bank path
+from -0.047 to +0.145 ns on its estimate, and it ended at +0.076 ns once
+routed. The result is the flow variant ``base_eco``, streamed to GDS as the
+finish stage does. Sign-off and the project's own checks judge that variant.
 
 Note that the router's clean-up passes also touch nets that were not changed,
 clock trunk nets among them, so the trunk is routed again on its own layers
-(see Clock and power) and its rule is checked on the repaired block.
+(see Clock and power) and its rule is checked on the repaired block. Antenna
+repair puts diodes on trunk nets too, and the router's pass after it routes
+such a net on every layer: in run r15, where the trunk was routed before the
+antenna pass, one trunk net kept a 4.8 um Metal3 wire. The trunk is therefore
+routed again after every antenna pass, and antennas are checked on that route.
 
 Every repair of slew and capacitance in the flow keeps a margin of 20% to the
 limit. The SRAM pins have the tightest limits on the die (0.595 ns and 64 fF at

@@ -558,19 +558,142 @@ proc clock_trunk::sink_arrival {name} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
+# Move padding up the trunk. Where every balanced node below a branch point
+# has k pads or more in front of it, k pads go in front of the branch point
+# instead. The latencies stay as they were, but the pads now lie on the
+# clock path that launch and capture share between those nodes, where the
+# OCV derates cancel (clock reconvergence pessimism). With every tap padded
+# to the latest one, 7 to 14 pads of 0.09 ns stood in front of each tap in
+# run r15, 1 ns of clock path that each path between two taps counted late
+# on one side and early on the other.
+
+# Trunk nodes on a node's output net
+proc clock_trunk::children {name} {
+  variable nodes
+  set found {}
+  foreach iterm [[dict get $nodes $name net] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst_name [[$iterm getInst] getName]
+    set child [string range $inst_name 0 end-4]
+    if {[string match *_buf $inst_name] && [dict exists $nodes $child]} {
+      lappend found $child
+    }
+  }
+  return $found
+}
+
+# The nodes below a branch point that carry pads of their own: taps and
+# further branch points, reached through feeds and through pad chains
+proc clock_trunk::balanced_below {name} {
+  variable nodes
+  set found {}
+  foreach child [children $name] {
+    while {1} {
+      set kind [dict get $nodes $child kind]
+      set below [children $child]
+      if {$kind eq "tap" || ($kind ne "pad" && [llength $below] > 1)} break
+      if {[llength $below] != 1} {
+        utl::error FLW 914 "clock trunk: $child drives [llength $below] trunk nodes"
+      }
+      set child [lindex $below 0]
+    }
+    lappend found $child
+  }
+  return $found
+}
+
+# Take the last count pads, those next to the node, out of a node's chain
+proc clock_trunk::remove_pads {name count} {
+  variable nodes
+  variable trunk_nets
+  set total [pad_count $name]
+  set input ""
+  foreach iterm [[dict get $nodes $name inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set first [pad_name $name [expr {$total - $count + 1}]]
+  set parent ""
+  foreach iterm [[dict get $nodes $first inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  $input disconnect
+  $input connect $parent
+  for {set number [expr {$total - $count + 1}]} {$number <= $total} {incr number} {
+    set pad [pad_name $name $number]
+    set net [dict get $nodes $pad net]
+    set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    odb::dbInst_destroy [dict get $nodes $pad inst]
+    odb::dbNet_destroy $net
+    dict unset nodes $pad
+  }
+}
+
+proc clock_trunk::hoist {name} {
+  variable nodes
+  set below [balanced_below $name]
+  foreach node $below {
+    if {[dict get $nodes $node kind] ne "tap"} {
+      hoist $node
+    }
+  }
+  set count [tcl::mathfunc::min {*}[lmap node $below {pad_count $node}]]
+  if {$count <= 0} {
+    return 0
+  }
+  foreach node $below {
+    remove_pads $node $count
+    stack_pads $node
+  }
+  add_pads $name $count
+  return [expr {$count * ([llength $below] - 1)}]
+}
+
+# Hoist from every branch point that no other one lies above
+proc clock_trunk::hoist_all {} {
+  variable nodes
+  set saved 0
+  set before [llength [lsearch -all -glob [dict keys $nodes] *_pad_*]]
+  set tops {}
+  dict for {name node} $nodes {
+    if {[dict get $node kind] eq "pad" || [llength [children $name]] < 2} continue
+    lappend tops $name
+  }
+  # A branch point below another one is reached from it
+  set reached {}
+  foreach name $tops {
+    foreach node [balanced_below $name] {
+      lappend reached $node
+    }
+  }
+  foreach name $tops {
+    if {$name in $reached} continue
+    incr saved [hoist $name]
+  }
+  set after [llength [lsearch -all -glob [dict keys $nodes] *_pad_*]]
+  puts "Clock trunk: pads moved up the trunk, $before pads before and $after after"
+  set text {}
+  dict for {name node} $nodes {
+    if {[dict get $node kind] ne "pad" && [dict get $node kind] ne "tap" && [pad_count $name]} {
+      lappend text "$name [pad_count $name]"
+    }
+  }
+  puts "Clock trunk: pads in front of branch points: [join $text {, }]"
+}
+
 # Pad the taps again once the tree is built and sized, on the measured
 # arrival at their sinks, since the estimate of a tree's delay from its
 # sink count is rough. These rounds round down: a pad that overshoots makes
 # its tap the latest, and the target then creeps up from round to round.
-proc clock_trunk::rebalance {} {
+proc clock_trunk::pad_taps {} {
   variable nodes
   variable balanced
   variable measured_pad
-  variable trunk_layers
   variable pad_rounds
-
-  set_wire_rc -clock -layers $trunk_layers
-  set_propagated_clock [all_clocks]
+  set latency {}
   for {set round 1} {$round <= $pad_rounds} {incr round} {
     estimate_parasitics -placement
     set latency {}
@@ -587,6 +710,26 @@ proc clock_trunk::rebalance {} {
       $round $early $target $added]
     if {!$added} break
   }
+  return $latency
+}
+
+proc clock_trunk::rebalance {} {
+  variable nodes
+  variable balanced
+  variable trunk_layers
+
+  set_wire_rc -clock -layers $trunk_layers
+  set_propagated_clock [all_clocks]
+  pad_taps
+
+  # Release the trunk's buffers to move its pads, then pad again on the
+  # measured arrivals, since a pad in front of a trunk buffer drives a larger
+  # input than one in front of a tap
+  dict for {name node} $nodes {
+    [dict get $node inst] setDoNotTouch 0
+  }
+  hoist_all
+  set latency [pad_taps]
 
   puts [format "%-28s %6s %5s %9s" tap sinks pads arrival]
   foreach name $balanced {

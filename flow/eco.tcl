@@ -109,117 +109,82 @@ foreach net [sta::find_all_clk_nets] {
 }
 report_eco before
 
-# Record pins and places without fillers
-log_cmd remove_fillers
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [instance_place $inst]
+# Clock slew on the routed wires
+# The tree was sized on placement estimates, and a routed clock net can come
+# out longer than estimated. Each clock driver that is open to sizing (tree
+# buffers and taps; the held trunk aside) and whose slowest load pin at the
+# slow corner is over the limit goes up one size, or two where the slew is
+# over 1.5 times the limit. The resizer estimates the swapped cells' nets
+# from their placement, as it does the nets that repair changes.
+set clock_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_slew { inst } {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins [clock_size::sta_name [[$load getInst] getName]]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
 }
-set pins {}
-foreach net [signal_nets $block] {
-  dict set pins [$net getName] [net_pins $net]
-}
-
-# Start incremental global routing
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set_routing_layers -clock Metal4-Metal5
-log_cmd global_route -start_incremental
-
-# Keep the extracted parasitics for repair
-# Without a source the resizer times the nets it changes by wire load models
-# (EST-0027). It keeps the extracted wires of the other nets and estimates
-# changed ones from their placement. Global route estimates stop repair_design
-# (RSZ-0074), as the routes read back from the guides miss some pins.
-est::set_parasitics_src placement
-
-# Repair slew, capacitance and fanout
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-
-# Repair setup, then hold
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Mend the hold endpoints that repair_timing left
-# repair_timing gives up on an endpoint (RSZ-0064) when no buffer on the
-# driver's net fixes it without a setup loss on another load. A delay cell in
-# front of the one load does, wherever that load's setup slack pays for it.
-# insert_buffer crashes without -buffer_name and -net_name.
-proc mend_hold { margin } {
-  set fast [lindex $::env(CORNERS) end]
-  set mended 0
-  foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin \
-                 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [$end pin]
-    if {[$pin is_top_level_port]} continue
-    set setup [get_property $pin slack_max]
-    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} needed {1.5 0.8 0.3} {
-      if {$setup > $needed} {
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
-        incr mended
-        break
+proc clock_drivers {} {
+  set drivers {}
+  foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [[$inst getMaster] getName] in $::clock_masters} {
+        lappend drivers $inst
       }
     }
   }
-  puts "Hold mended at $mended endpoints"
+  return [lsort -unique $drivers]
 }
-log_cmd mend_hold $::env(ECO_HOLD_MARGIN)
-report_worst_slack -min
-report_worst_slack -max
-
-# Legalize only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-  if {[dict get $places $name] eq [instance_place $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Remove the wires of nets whose pins changed or moved
-set changed {}
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [instance_place $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+proc worst_clock_slew {} {
+  set worst 0.0
+  set at ""
+  foreach inst [clock_drivers] {
+    set slew [clock_slew $inst]
+    if {$slew > $worst} {
+      set worst $slew
+      set at [$inst getName]
     }
   }
+  return [list $worst $at]
 }
-
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc size_clock_drivers { limit } {
+  set slow [lindex $::env(CORNERS) 0]
+  set sized {}
+  foreach inst [clock_drivers] {
+    set slew [clock_slew $inst]
+    if {$slew <= $limit} continue
+    set index [lsearch -exact $::clock_masters [[$inst getMaster] getName]]
+    set steps [expr {$slew > 1.5 * $limit ? 2 : 1}]
+    set master [lindex $::clock_masters [expr {min($index + $steps, [llength $::clock_masters] - 1)}]]
+    if {$master eq [[$inst getMaster] getName]} continue
+    lappend sized [format "%s %s to %s (%.3f ns)" [$inst getName] [[$inst getMaster] getName] $master $slew]
+    replace_cell [get_cells [clock_size::sta_name [$inst getName]]] $master
+  }
+  puts "Clock drivers over [format %.3f $limit] ns at $slow sized up: [llength $sized]"
+  foreach line $sized {
+    puts "  $line"
   }
 }
-puts "Rerouting [dict size $changed] nets"
 
-# Finish incremental global routing
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# One round of repair on the extracted wires, ending with the changed nets
+# routed, the trunk routed again on its own layers and antennas repaired
+source [file join [file dirname [file normalize [info script]]] clock_size.tcl]
+source [file join [file dirname [file normalize [info script]]] trunk_route.tcl]
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
 
 # Route the changed nets
 # DRT-1231 stops the router on a pin that a new cell left without an access
 # point, often on a net that was not changed. The wires of each net it names
 # go, and the router runs again.
-source $::env(PRE_DETAIL_ROUTE_TCL)
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
 proc route_eco { block route_args } {
   for {set pass 0} {$pass < 4} {incr pass} {
     utl::teeStringBegin
@@ -246,25 +211,170 @@ proc route_eco { block route_args } {
   }
   error "Detailed routing failed after $pass passes"
 }
-route_eco $block $route_args
 
-# Route the clock trunk again on its own layers
-source [file join [file dirname [file normalize [info script]]] trunk_route.tcl]
-trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
+proc repair_round { block round route_args } {
+  # Record pins and places
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [instance_place $inst]
+  }
+  set pins {}
+  foreach net [signal_nets $block] {
+    dict set pins [$net getName] [net_pins $net]
+  }
 
-# Repair antennas on the new wires. The clock nets are released first, since
-# antenna repair cannot put a diode on a held net.
-foreach net [sta::find_all_clk_nets] {
-  $net setDoNotTouch 0
-}
-for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-  repair_antennas
+  # Start incremental global routing
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set_routing_layers -clock Metal4-Metal5
+  log_cmd global_route -start_incremental
+
+  # Keep the extracted parasitics for repair
+  # Without a source the resizer times the nets it changes by wire load
+  # models (EST-0027). It keeps the extracted wires of the other nets and
+  # estimates changed ones from their placement. Global route estimates stop
+  # repair_design (RSZ-0074), as the routes read back from the guides miss
+  # some pins.
+  est::set_parasitics_src placement
+
+  # Clock drivers first, so that the repairs time the clock as it will be
+  size_clock_drivers $::env(ECO_CLOCK_SLEW_LIMIT)
+
+  # Repair slew, capacitance and fanout
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+  # Repair setup, then hold
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  log_cmd mend_hold $::env(ECO_HOLD_MARGIN)
+  report_worst_slack -min
+  report_worst_slack -max
+
+  # Legalize only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[dict get $places $name] eq [instance_place $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Remove the wires of nets whose pins changed or moved
+  set changed {}
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [instance_place $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Round $round: rerouting [dict size $changed] nets"
+
+  # Finish incremental global routing and route
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  source $::env(PRE_DETAIL_ROUTE_TCL)
   route_eco $block $route_args
+
+  # Route the clock trunk again on its own layers, then repair antennas. The
+  # clock nets are released for the antenna pass, since antenna repair cannot
+  # put a diode on a held net. The router's passes after a repair can take
+  # trunk nets off their layers again, so the trunk is routed again after
+  # each pass, and the antennas are checked on that.
+  trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
+  foreach net [sta::find_all_clk_nets] {
+    $net setDoNotTouch 0
+  }
+  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+    repair_antennas
+    route_eco $block $route_args
+    trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
+  }
+  foreach net [sta::find_all_clk_nets] {
+    $net setDoNotTouch 1
+  }
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
 }
+
+# Mend the hold endpoints that repair_timing left
+# repair_timing gives up on an endpoint (RSZ-0064) when no buffer on the
+# driver's net fixes it without a setup loss on another load. A delay cell in
+# front of the one load does, wherever that load's setup slack pays for it.
+# insert_buffer crashes without -buffer_name and -net_name.
+proc mend_hold { margin } {
+  set fast [lindex $::env(CORNERS) end]
+  set mended 0
+  foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set setup [get_property $pin slack_max]
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} needed {1.5 0.8 0.3} {
+      if {$setup > $needed} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+        incr mended
+        break
+      }
+    }
+  }
+  puts "Hold mended at $mended endpoints"
+}
+
+# Repair in rounds, each on the wires that the last one routed, until setup
+# at the slow corner, hold at every corner and the clock slew meet their
+# targets. A round's repair estimates the nets it changes from their
+# placement, and their routes can come out longer: in run r15 one round left
+# a filter bank path at +0.076 ns after routing, which it had repaired to
+# +0.145 ns on its estimate.
+log_cmd remove_fillers
+set slow [lindex $::env(CORNERS) 0]
+for {set round 1} {1} {incr round} {
+  repair_round $block $round $route_args
+  set round_odb $::env(RESULTS_DIR)/6_eco_round.odb
+  write_db $round_odb
+  extract_routed $round_odb 6_eco_round_$round
+  file delete $round_odb
+  log_cmd read_sdc $::env(CHNL_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  report_eco round_$round
+  # Slacks in the user's unit (ns)
+  set setup [sta::format_time [sta::worst_slack_scene [sta::find_scene $slow] max] 4]
+  set hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] min] 4}]]
+  lassign [worst_clock_slew] clock_slew clock_slew_at
+  puts [format "Round %d: setup %.3f ns at %s, hold %.3f ns, clock pin slew %.3f ns at %s's loads" \
+    $round $setup $slow $hold $clock_slew $clock_slew_at]
+  if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_TARGET) && $clock_slew <= $::env(ECO_CLOCK_SLEW_LIMIT)} {
+    puts "Round $round meets the targets"
+    break
+  }
+  if {$round >= $::env(ECO_ROUNDS)} {
+    puts "Round $round misses the targets, and no rounds are left"
+    break
+  }
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
 
 # Fill and connect
 log_cmd filler_placement $::env(FILL_CELLS)

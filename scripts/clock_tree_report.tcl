@@ -72,15 +72,17 @@ foreach clock {clk tck} {
   set port [get_property [get_clocks $clock] sources]
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   set net [get_nets [[$bterm getNet] getName]]
-  set front [list [list $net 0]]
+  set front [list [list $net 0 0]]
 
-  # Count a falling-edge register from the falling edge
+  # A register behind an odd number of inverters is clocked by the falling
+  # edge, and its rising clock pin is counted from that edge. The walk counts
+  # the inverters, since the insertion delay of clk reaches half its period.
   set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set arrivals {}
   while {[llength $front]} {
     set next {}
     foreach item $front {
-      lassign $item net level
+      lassign $item net level inverted
       set sinks 0
       set driver ""
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -100,18 +102,19 @@ foreach clock {clk tck} {
           set name [get_full_name $inst]
           set kind [group_of $name]
           dict incr cells [list $kind [expr {$level + 1}] $master]
-          lappend next [list [get_nets [$out_net getName]] [expr {$level + 1}]]
+          lappend next [list [get_nets [$out_net getName]] [expr {$level + 1}] \
+            [expr {[string match *inv* $master] ? !$inverted : $inverted}]]
         } elseif {$repeater} {
           continue
         } elseif {[string match *antenna* $master]} {
           dict incr diodes $clock
         } elseif {[string match *lgcp* $master]} {
           dict incr cells [list gate [expr {$level + 1}] $master]
-          lappend next [list [get_nets [[clock_output $inst 1] getName]] [expr {$level + 1}]]
+          lappend next [list [get_nets [[clock_output $inst 1] getName]] [expr {$level + 1}] $inverted]
         } else {
           incr sinks
           set arrival [get_property $pin arrival_max_rise]
-          if {$arrival >= $half_period} {
+          if {$inverted} {
             set arrival [expr {$arrival - $half_period}]
           }
           lappend arrivals [list $arrival [get_full_name $pin]]
