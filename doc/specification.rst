@@ -647,8 +647,12 @@ Routing
    and again after the post-route repair, the trunk's wires are removed and
    the trunk is routed alone with the signal layers narrowed to Metal4 and
    Metal5 (``flow/trunk_route.tcl``). Only the vias down to the buffers' pins
-   leave those layers. Any net that this pass leaves in violation is routed
-   again on every layer.
+   leave those layers. A trunk net that this pass leaves with a wire off
+   Metal4 and Metal5 away from its pins is routed again alone, up to three
+   times: with every trunk net routed at once, one net stepped down to Metal3
+   for 4.8 um beside the vias of a Metal5 strap (run r15), and routed alone it
+   stayed on its layers. Any other net that these passes leave in violation
+   is routed again on every layer.
 
 The tree of the release run against that of run r12, whose trunk, taps, pads
 and tree were all sg13g2_buf_16, on sign-off's extracted wires:
@@ -878,11 +882,13 @@ finish stage does. Sign-off and the project's own checks judge that variant.
 
 Note that the router's clean-up passes also touch nets that were not changed,
 clock trunk nets among them, so the trunk is routed again on its own layers
-(see Clock and power) and its rule is checked on the repaired block. Antenna
-repair puts diodes on trunk nets too, and the router's pass after it routes
-such a net on every layer: in run r15, where the trunk was routed before the
-antenna pass, one trunk net kept a 4.8 um Metal3 wire. The trunk is therefore
-routed again after every antenna pass, and antennas are checked on that route.
+(see Clock tree, Routing) and its rule is checked on the repaired block.
+Antenna repair puts diodes on trunk nets too (two in run r15), and the
+router's pass after it routes such a net on every layer. The trunk is
+therefore routed again after every antenna pass, and antennas are checked on
+that route. Run r15's one trunk wire on Metal3 did not come from the antenna
+pass, though: a replay of its repair with this order kept it, and it came
+from the trunk route itself (see Clock tree, Routing).
 
 Every repair of slew and capacitance in the flow keeps a margin of 20% to the
 limit. The SRAM pins have the tightest limits on the die (0.595 ns and 64 fF at

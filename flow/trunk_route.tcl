@@ -10,7 +10,10 @@
 # come from the flow's own files.
 namespace eval trunk_route {
   variable flow_dir [file dirname [file normalize [info script]]]
+  variable trunk_layers {Metal4 Metal5}
+  variable passes 3
 }
+source [file join $trunk_route::flow_dir trunk_wires.tcl]
 
 proc trunk_route::run {drc_report} {
   variable flow_dir
@@ -36,6 +39,38 @@ proc trunk_route::run {drc_report} {
   puts "Trunk route: [llength $trunk] trunk nets on Metal4 and Metal5"
   set_routing_layers -signal Metal4-Metal5
   detailed_route {*}$route_args -output_drc $drc_report
+
+  # Route a trunk net again alone where the pass left a wire off the trunk
+  # layers away from its pins. With all trunk nets routed at once, one net
+  # stepped down to Metal3 for 4.8 um beside a Metal5 strap's vias (run r15),
+  # and routed alone it stayed on its layers.
+  variable trunk_layers
+  variable passes
+  set tech [ord::get_db_tech]
+  set layers [lmap name $trunk_layers {$tech findLayer $name}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set stray {}
+    foreach name $trunk {
+      set net [$block findNet $name]
+      if {[$net getWire] eq "NULL"} continue
+      lassign [trunk_wires::sort_wires $net $layers] lengths far
+      if {[llength $far]} {
+        lappend stray $net
+      }
+    }
+    if {![llength $stray]} break
+    puts "Trunk route: pass $pass, routing [llength $stray] nets with wires off [join $trunk_layers /] again:\
+      [lmap net $stray {$net getName}]"
+    source $flow_dir/global_route.tcl
+    set_routing_layers -clock Metal4-Metal5
+    global_route -start_incremental
+    foreach net $stray {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set_routing_layers -signal Metal4-Metal5
+    detailed_route {*}$route_args -output_drc $drc_report
+  }
   source $flow_dir/detail_route.tcl
 
   # Route the nets in violation again on every layer

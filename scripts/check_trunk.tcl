@@ -7,10 +7,9 @@ set tap_pattern {^clk_tap_.*_buf$}
 # Antenna repair may put a diode on a trunk net
 set diode_master sg13g2_antennanp
 
-# A wire below the trunk layers is pin access if both its ends lie this close
-# to pins of its own net. Every trunk buffer has its pins on Metal1, and the
-# padding buffers in front of a tap stand next to each other.
-set pin_reach 10.0
+# Off-layer wires are sorted into pin access and the rest as the trunk route
+# sorts them
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow trunk_wires.tcl]
 
 if {[info exists ::env(CHECK_DB)]} {
   set db_file $::env(CHECK_DB)
@@ -147,63 +146,6 @@ if {![llength $missing] && ![llength $weak]} {
   pass "every trunk net on [join [dict keys $rules] {, }], double width and spacing on [join $trunk_layers { and }]"
 }
 
-# Wire segments of a net by layer, vias and their patches left out
-proc segments_off_layers {net layers} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set layer ""
-  set previous ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-          $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set previous ""
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      }
-      if {$previous ne "" && $point ne $previous && $layer ni $layers} {
-        lassign $previous x1 y1
-        lassign $point x2 y2
-        lappend found [list [$layer getName] $x1 $y1 $x2 $y2]
-      }
-      set previous $point
-    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
-      set layer [$decoder getLayer]
-    }
-  }
-  return $found
-}
-
-# Distance from a box to the nearest of a net's pins
-proc pin_gap {x1 y1 x2 y2 pins} {
-  set gap ""
-  foreach pin $pins {
-    set dx [expr {max(0, max([$pin xMin] - max($x1, $x2), min($x1, $x2) - [$pin xMax]))}]
-    set dy [expr {max(0, max([$pin yMin] - max($y1, $y2), min($y1, $y2) - [$pin yMax]))}]
-    set distance [expr {max($dx, $dy)}]
-    if {$gap eq "" || $distance < $gap} {
-      set gap $distance
-    }
-  }
-  return $gap
-}
-
-proc pins_of {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
-  }
-  return $pins
-}
-
 # Routed wires, or failing that the global route's guides
 set routed 0
 set guided 0
@@ -222,26 +164,17 @@ if {$routed} {
   set off 0
   set access 0
   set longest 0.0
-  set reach [expr {round($pin_reach * $dbu)}]
   foreach net $trunk_nets {
     if {[$net getWire] eq "NULL"} continue
-    set pins [pins_of $net]
-    set far {}
-    foreach segment [segments_off_layers $net $layers] {
-      lassign $segment name x1 y1 x2 y2
-      set gap [pin_gap $x1 $y1 $x1 $y1 $pins]
-      set other [pin_gap $x2 $y2 $x2 $y2 $pins]
-      if {$gap ne "" && max($gap, $other) <= $reach} {
-        incr access
-        set longest [expr {max($longest, (abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu))}]
-      } else {
-        lappend far [format "%s (%.2f %.2f)-(%.2f %.2f)" $name [expr {double($x1) / $dbu}] \
-          [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
-      }
+    lassign [trunk_wires::sort_wires $net $layers] lengths far
+    incr access [llength $lengths]
+    foreach length $lengths {
+      set longest [expr {max($longest, $length)}]
     }
     if {[llength $far]} {
       incr off
-      fail "[$net getName] has [llength $far] wires off [join $trunk_layers /] away from its pins: [join [lrange $far 0 2] {, }]"
+      set text [lmap segment [lrange $far 0 2] {format "%s (%.2f %.2f)-(%.2f %.2f)" {*}$segment}]
+      fail "[$net getName] has [llength $far] wires off [join $trunk_layers /] away from its pins: [join $text {, }]"
     }
   }
   if {!$off} {
@@ -252,11 +185,11 @@ if {$routed} {
   # A guide off the trunk layers is allowed only where it reaches a pin
   set off 0
   foreach net $trunk_nets {
-    set pins [pins_of $net]
+    set pins [trunk_wires::pins_of $net]
     foreach guide [$net getGuides] {
       if {[$guide getLayer] in $layers} continue
       set box [$guide getBox]
-      set gap [pin_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins]
+      set gap [trunk_wires::pin_gap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins]
       if {$gap eq "" || $gap > 0} {
         incr off
         fail "[$net getName] has a guide on [[$guide getLayer] getName] away from its pins"
