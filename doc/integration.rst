@@ -8,7 +8,7 @@ edge and has its test access on the south edge. Supply enters only through ten
 TopMetal2 pads, the taps of the chip grid. This guide gives what you need to
 place, supply, clock, time and test the four instances.
 
-The figures come from run r15, the signed-off release 1.1 (see the README),
+The figures come from run r17, the signed-off release 1.1 (see the README),
 except where a paragraph names run r12. The
 included tables are generated from the final database and the sign-off outputs
 and say in their first lines what they were made from. After a new run, renew
@@ -48,8 +48,8 @@ which holds all ten pads at the ideal supply:
 
 The picture (``make ir-map``) shows the worst drop in every 5 um square, the
 macros in grey and the pads in black. In run r12 the drop was largest at the
-east edge beside ``sine_ram``, far from the north pads. In run r15 the worst
-VSS drop is at (1896.84, 1061.80) um, beside the east group's channels.
+east edge beside ``sine_ram``, far from the north pads. In run r17 the worst
+VSS drop is at (1954.5, 1001.4) um, beside the east group's channels.
 
 IR budget
 ~~~~~~~~~
@@ -69,7 +69,7 @@ The workload power of one instance, taken from sign-off's per-instance power
 at the typical corner, splits as follows (``make power-split``). In run r12,
 whose clock tree was built of ``sg13g2_buf_16`` throughout, the tree took
 49.4 of 96.7 mW. With the tree sized for its loads (specification, Clock tree)
-it takes 19.8 of 66.8 mW in run r15.
+it takes 19.5 of 66.5 mW in run r17.
 
 .. include:: power_split.rst
 
@@ -391,9 +391,9 @@ sets the SDC's derates aside while it measures, so the view script measures
 every setup and hold value again on the block with the derates of 0.95 early
 and 1.05 late on cell and net delays, and writes these values in place of the
 nominal ones. The script stops if its nominal measurement differs from
-``write_timing_model`` by more than 2 ps. In run r15 the derates add up to
-0.295 ns of setup and 0.223 ns of hold at an input at the slow corner, and
-0.118 ns and 0.092 ns at the fast corner.
+``write_timing_model`` by more than 2 ps. In run r17 the derates add up to
+0.276 ns of setup and 0.215 ns of hold at an input at the slow corner, and
+0.108 ns and 0.086 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1

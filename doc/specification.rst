@@ -654,59 +654,86 @@ Routing
    stayed on its layers. Any other net that these passes leave in violation
    is routed again on every layer.
 
-The tree of the release run against that of run r12, whose trunk, taps, pads
-and tree were all sg13g2_buf_16, on sign-off's extracted wires:
+The tree of the release run (run r17) against those of run r12, whose trunk,
+taps, pads and tree were all sg13g2_buf_16, and of run r15, whose pads all
+stood in front of the taps, on sign-off's extracted wires:
 
-.. list-table:: Clock tree, run r12 and run r15
+.. list-table:: Clock tree, runs r12, r15 and r17
    :header-rows: 1
 
    * - Figure
      - Run r12
      - Run r15
+     - Run r17
    * - Trunk drivers
      - 15 sg13g2_buf_16
      - 36: 26 sg13g2_buf_8, 10 sg13g2_buf_16
+     - the same
    * - Taps
      - 24 sg13g2_buf_16
      - 24: 20 sg13g2_buf_2, 3 sg13g2_buf_4, 1 sg13g2_buf_8
+     - the same
    * - Pads
      - 65 sg13g2_buf_16
-     - 196 sg13g2_buf_1
+     - 196 sg13g2_buf_1, all in front of taps
+     - 85 sg13g2_buf_1, 29 of them in front of branch points
    * - Tree and split buffers
      - 1,570 sg13g2_buf_16
      - 1,570: 320 sg13g2_buf_2, 1,134 sg13g2_buf_4, 100 sg13g2_buf_8, 16 sg13g2_buf_16
+     - the same
    * - Clock sinks a driver (sinks:drivers)
      - 1:19 2:63 3:68 4:158 5:177 6:159 7:110 8:333
+     - the same
      - the same
    * - Largest clock pin slew, slow / fast
      - 0.164 / 0.103 ns
      - 0.157 / 0.059 ns
+     - 0.143 / 0.060 ns
    * - clk insertion delay, slow
      - 1.781 to 2.469 ns
      - 2.211 to 3.322 ns
+     - 2.333 to 3.410 ns
    * - clk insertion delay, fast
      - 0.805 to 1.120 ns
      - 0.930 to 1.358 ns
+     - 0.979 to 1.388 ns
    * - clk skew, slow / fast (macro clock pins included)
      - 0.688 / 0.315 ns
      - 1.111 / 0.428 ns
+     - 1.077 / 0.409 ns
    * - Hold buffers (tree, global route, repair)
      - 377, 29, 12
      - 205, 62, 43
+     - 235, 46, 20
    * - Clock tree power (sign-off's clock group)
      - 49.37 mW
      - 19.78 mW
+     - 19.53 mW
    * - Largest clock cell current at 1.25 times, leaf / tree
      - 31.2 / 60.8 uA
      - 16.5 / 32.1 uA
+     - 16.6 / 32.1 uA
+   * - Setup at sign-off, slow
+     - +0.207 ns
+     - +0.076 ns
+     - +0.177 ns
 
 The levels are sized on placement estimates, and the routed wires came out
-heavier on a few nets: one pin (``clkbuf_1_0_1_clk_tap_gated_1_channel_4_regs/A``)
-is at 0.157 ns, over the 0.15 ns target. Sizing each tap's levels on their own
-loads also gives the taps' trees different delays a level, so that the sinks
-of one tap spread further than with one buffer type everywhere, and the
-insertion delay grew by about 0.8 ns. Both cost setup margin at the slow
-corner through the 5% OCV (see the run records).
+heavier on a few nets: in run r15 one pin
+(``clkbuf_1_0_1_clk_tap_gated_1_channel_4_regs/A``) was at 0.157 ns, over the
+0.15 ns target. The post-route repair now sizes such drivers up on the
+extracted wires (see Post-route repair); in run r17 no driver was over
+0.145 ns. Sizing each tap's levels on their own loads also gives the taps'
+trees different delays a level, so that the sinks of one tap spread further
+than with one buffer type everywhere, and the insertion delay grew by about
+0.8 ns from run r12 to run r15. The 5% OCV takes that delay on both ends of
+a path between taps, except where launch and capture share it. Moving the
+shared pads up the trunk (Balance) gave the paths between the taps of one
+branch that share: run r15's worst setup path, from ``u_pfb.op_sample[61]``
+below tap south_1 to ``u_pfb.part_high_im[56]`` below tap south_2, credited
+0.070 ns of clock reconvergence pessimism in run r15 and 0.181 ns in run r17,
+where it reads +0.228 ns (+0.076 ns in run r15; the repair in rounds worked
+on it too).
 
 ``make clock-tree`` reports the tree at both corners on sign-off's extracted
 wires: clock cells by group, level and type, sinks per driver, insertion delay

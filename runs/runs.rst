@@ -135,6 +135,15 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 930,430 cells, 595,446 macros
+   * - :doc:`r17_shared_pads_repair_rounds_release`
+     - 4cbd041 (run r16: 446ad00, the same figures)
+     - release run: GDS, repair, whole sign-off, views and own checks
+     - +0.177 (sign-off, slow)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 929,546 cells, 595,446 macros
 
 RTL freeze
 ----------

@@ -10,73 +10,64 @@ hooks.
 
 ![Routed block](runs/routed.png)
 
-The routed and repaired block (run r15): the west macro group (history and
+The routed and repaired block (run r17): the west macro group (history and
 taps) and the east group (bin buffer and tone engine) stand as turned strips
 flush with the north edge, with the logic between and below them. Buses cross
 the macros on Metal5 (red).
 
 ## Release 1.1
 
-Release 1.1 is commit b67b98c, built by run r15
-(runs/r15_sized_clock_tree_release.rst). `make signoff SIGNOFF_ARGS=--record`
-rebuilt the block from a clean clone of commit 11c0724 with an empty build
-folder and the lock beside it. That sign-off failed grid on the supply pins of
-84 clock pads, so the clone was brought to b67b98c, whose repair joins them,
-and `make signoff SIGNOFF_ARGS=--record` ran again on the same build: the
-repair, the whole sign-off, the views and the own checks. The stages up to GDS
-were up to date and did not run again. The whole run ended
-`SIGNOFF PASS chnl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Release 1.1 is signed off. Of the project's own checks two fail and stand
-under What is open: the clock tree misses its own slew target at one pin, and
-check_trunk finds one Metal3 wire on a trunk net. `signoff run --release`
-was not run. CI passed on a clean clone of b67b98c in 724 s; later commits
-change only the documents and runs/.
+Release 1.1 is commit 4cbd041, built by run r17
+(runs/r17_shared_pads_repair_rounds_release.rst). `make signoff
+SIGNOFF_ARGS=--record` rebuilt the block from a clean clone of that commit
+with an empty build folder and the lock beside it, synthesis to GDS, the
+repair, the whole sign-off, the views and every own check, in one call. It
+ended `SIGNOFF PASS chnl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. Release 1.1 is signed off.
+Then `signoff run signoff/chnl.toml --release` on the same build ended `SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`. CI passed on a clean clone of 4cbd041 in 639 s; later
+commits change only the documents and runs/.
 
-Release 1.0 was commit 4dbf7a3 (run r12), not signed off.
+An earlier build of release 1.1 (commit b67b98c, run r15) signed off with
++0.076 ns of setup, one clock pin over the tree's slew target and one trunk
+wire on Metal3. Release 1.0 was commit 4dbf7a3 (run r12), not signed off.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r15 |
-| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, r15 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 96.7% (control 100%) | r15 |
-| Equivalence, RTL match, crossings, structure | pass | pass | r15 |
-| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,295 by sign-off's count (buffers and ties aside), 61,836 placed | r01, r15 |
-| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003), 51.94% at the floorplan | r15, goals |
-| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.076 ns (func and mbist; shift +2.54 ns), below the +0.15 ns kept in run r12 (+0.207 ns) | r15 |
-| Hold after routing, every mode and corner | met | +0.032 ns at fast, +0.118 ns at slow | r15 |
-| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 2.94 ns (slow) and 1.22 ns (fast) at the port registers; port skew 0.11 ns (func), 0.24 ns (shift) | r15 |
-| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.157 ns at one pin (`clkbuf_1_0_1_clk_tap_gated_1_channel_4_regs/A`), 0.059 ns at fast | r15, `make clock-tree` |
-| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass, largest clock fanout 8 | r15 |
-| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r15 |
-| Workload power | | 66.8 mW, 19.8 mW of it in the clock tree (run r12: 96.7 and 49.4 mW; doc/integration.rst, Power) | r15 |
-| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 0.78% on VDD, 0.85% on VSS (0.98% and 1.06% at 1.25 times) | r15 |
-| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | pass, worst 0.563 (TopVia1); Metal1 rails left to the rail check, because the IR solver's Metal1 currents do not balance (signoff/pending) | r15, em_check |
-| Metal1 rails | the same limit, from the cells' power | pass, worst 0.418 on a rail end beside the bin buffer's channel (run r12: 1.022) | r15, rail_check |
-| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r15, own scripts |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | fail: every trunk net on the rule, one 4.8 um Metal3 wire on `clk_trunk_gated_1_central_2_feed_1` | r15, check_trunk |
-| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | 128 ports within 50 ps at both corners | r15, `make views` |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r17 |
+| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, r17 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 96.7% (control 100%) | r17 |
+| Equivalence, RTL match, crossings, structure | pass | pass | r17 |
+| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,295 by sign-off's count (buffers and ties aside), 61,721 placed | r01, r17 |
+| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003), 51.94% at the floorplan | r17, goals |
+| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.177 ns (func and mbist; shift +2.60 ns); run r15 +0.076 ns | r17 |
+| Hold after routing, every mode and corner | met | +0.040 ns at fast, +0.172 ns at slow | r17 |
+| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 3.07 ns (slow) and 1.28 ns (fast) at the port registers; port skew 0.12 ns (func), 0.23 ns (shift) | r17 |
+| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.143 ns (`clkbuf_1_1_1_clk_tap_gated_1_channel_5_regs/A`), 0.060 ns at fast | r17, `make clock-tree` |
+| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass, largest clock fanout 8 | r17 |
+| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r17 |
+| Workload power | | 66.5 mW, 19.5 mW of it in the clock tree (run r12: 96.7 and 49.4 mW; doc/integration.rst, Power) | r17 |
+| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 0.78% on VDD, 0.84% on VSS (0.97% and 1.05% at 1.25 times) | r17 |
+| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | pass, worst 0.560 (TopVia1); Metal1 rails left to the rail check, because the IR solver's Metal1 currents do not balance (signoff/pending) | r17, em_check |
+| Metal1 rails | the same limit, from the cells' power | pass, worst 0.417 on a rail end beside the bin buffer's channel (run r12: 1.022) | r17, rail_check |
+| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r17, own scripts |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | pass: every trunk net on the rule, wires on Metal4 and Metal5 apart from pin access | r17, check_trunk |
+| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | 128 ports within 50 ps at both corners | r17, `make views` |
 
 ## What is open
 
-* Setup margin: +0.076 ns at the slow corner, against the +0.15 ns that
-  release 1.0 kept and that the tree was to be judged by. Sign-off passes.
-  The worst path launches from a sink of tap `clk_tap_south_1` at 3.32 ns and
-  is captured at tap `clk_tap_south_2` at 2.83 ns. Sizing each tap's levels
-  on their own loads gave the taps' trees different delays a level
-  (`sg13g2_buf_2` at 38 fF below one tap, at 22 fF below the other), and the
-  insertion delay grew by about 0.8 ns, which the 5% OCV takes twice on the
-  paths between taps (specification, Clock tree).
-* Clock pin slew: 0.157 ns at one pin at the slow corner, over the tree's
-  0.15 ns target. `make clock-tree` fails on it.
-* check_trunk: `clk_trunk_gated_1_central_2_feed_1` carries an antenna
-  diode and one 4.8 um Metal3 wire away from its pins. The repair routes the
-  trunk alone before its own antenna pass, which added 2 diodes, so wires
-  that this pass leaves are not held to Metal4 and Metal5. Which pass left
-  this wire was not traced.
 * Current density on Metal1 rests on the rail check, since the IR solver's
   Metal1 currents do not balance at their nodes (tool row in
-  [signoff/pending](signoff/pending)).
+  [signoff/pending](signoff/pending)). It was tried again on run r17's
+  currents: 3 Metal1 items are over on the solver's currents, all on chains
+  that end at a node where the current does not balance.
+  The row's key is the project's own, so the release bars do not read it.
+* The plan's setup criterion before detailed routing: the tree and its
+  padding were to be judged at +0.15 ns of setup at the tree stage and at
+  global route. Run r17 had +0.054 ns after the tree's repair (placement
+  estimate) and -0.12 ns after global route's repair, at
+  `u_pfb.part_low_re[81]`, whose slack at sign-off is above +0.45 ns; the
+  margin is met only after routing and the repair (+0.177 ns at sign-off).
 
 RTL freeze is declared: the RTL is frozen as it stands at commit b7a3904
 (runs/, RTL freeze). After freeze an RTL change needs a reason from a report,
@@ -118,7 +109,8 @@ report and `signoff run --early` on the placed database.
     make signoff
 
 rebuilds the block to GDS, repairs the routed block on its extracted wires
-(`make eco`, flow variant `base_eco`), and runs the whole sign-off on the
+in rounds until setup, hold and clock slew meet their targets (`make eco`,
+flow variant `base_eco`), and runs the whole sign-off on the
 repaired block and the project's own checks: the current density of the
 grid (`make em-check`) and of the Metal1 rails (`make rail-check`), the
 scan shift simulation (`make scan-sim`), the four-state simulation
@@ -145,7 +137,7 @@ views and what they leave out are described in
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` run the
 flow's stages; `make paths` reports the SRAM reads, converter inputs and tone
-outputs by name. `make integration-figures RUN=r15` renews the generated
+outputs by name. `make integration-figures RUN=r17` renews the generated
 tables of the integration guide (doc/integration.rst) and the IR drop picture
 from the final database and sign-off's outputs of the named run; its parts
 are `make pin-table`, `ir-map`, `power-split`, `clock-latency` and
