@@ -9,7 +9,7 @@ threads, in one call.
 
 Run r16 ran the same way on commit 446ad00, 50 minutes earlier. That commit
 has everything of this run but the trunk route's second pass (below), which
-found nothing to do in either run. Both runs gave the same figures, slacks,
+found nothing to do in this run. Both runs gave the same figures, slacks,
 clock tree and check lines throughout; the tables below are this run's.
 
 Changes against run r15
@@ -43,8 +43,10 @@ Repair in rounds (``flow/eco.tcl``)
    in rounds on the extracted wires until setup is at least 0.16 ns at the
    slow corner, hold at least 0.02 ns and every clock pin within 0.145 ns, or
    three rounds, and each round first sizes up clock drivers over that slew.
-   Replayed on run r15's routed block (commit 446ad00's repair, with the stop
-   test then reading slacks in seconds, so that it ran all three rounds)::
+   Replayed on run r15's routed block with the repair as first written,
+   whose stop test read the slacks in seconds and so ran all three rounds
+   (the committed repair reads them in ns and stops at the first round that
+   meets the targets)::
 
        round_1 slow: setup 0.076, hold 0.160, violators setup 0, hold 0, slew 0, cap 0, fanout 0
        round_1 fast: setup 2.242, hold 0.032, violators setup 0, hold 0, slew 0, cap 0, fanout 0
