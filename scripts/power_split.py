@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -29,6 +30,29 @@ PARTS = [
     ("fill", "Fill cells"),
 ]
 CLOCK_PARTS = ("trunk", "taps", "leaves_clk", "leaves_tck", "gates", "dummies")
+
+# Units by instance name. Synthesis keeps the hierarchy in the names of flops,
+# macros and the clock gate. Every other cell is given the unit of the named
+# cells that its outputs reach first (see unit_of_logic).
+COLLAR = r"u_(?:pfb\.(?:hist|tap)_ram_\d|binbuf\.bin_ram|tone\.(?:state|sine|resamp)_ram)\.u_collar\..+"
+UNITS = [
+    (r"u_pfb\..+", "u_pfb"),
+    (r"u_fft\..+", "u_fft"),
+    (r"u_binbuf\..+", "u_binbuf"),
+    (r"u_tone\..+", "u_tone"),
+    (r"u_cfg\..+", "u_cfg"),
+    (r"u_mbist\..+", "u_mbist"),
+    (COLLAR, "SRAM collars"),
+    (r"u_tap\..+", "u_tap"),
+    (r"u_adc_in\..+", "u_adc_in"),
+    (r"u_out\..+", "u_out"),
+    (None, "Clock tree"),
+    (r"u_clk_reset\..+|u_datapath_reset\..+", "Top-level logic"),
+    (None, "Fill, tie and antenna cells"),
+]
+PHYSICAL = UNITS[-1][1]
+TOP_LEVEL = "Top-level logic"
+PHYSICAL_PARTS = ("ties", "antennas", "fill")
 
 LOADS = [
     ("flop", "Flop clock pins"),
@@ -150,8 +174,90 @@ def classify(name, cell, liberty, macros, tree):
     return "logic"
 
 
+def unit_of_name(name):
+    if name.startswith("u_") and "." in name:
+        hits = [unit for pattern, unit in UNITS if pattern and re.fullmatch(pattern, name)]
+        # A collar cell also matches its unit, and the collar row takes it
+        if "SRAM collars" in hits:
+            return "SRAM collars"
+        if len(hits) == 1:
+            return hits[0]
+    return None
+
+
+# Give each unnamed cell the unit that most of the nearest named loads on its
+# outputs belong to, walking back from flops, macros and output ports. Cells
+# whose outputs reach nothing named take the unit of their inputs.
+def unit_of_logic(layout, liberty, units, clock_nets, driven_by):
+    inputs = defaultdict(list)
+    outputs = defaultdict(list)
+    output_ports = set()
+    for net, connections in layout.nets.items():
+        if net in clock_nets:
+            continue
+        driver = driven_by.get(net)
+        for instance, pin in connections:
+            if instance == "PIN":
+                if driver is not None:
+                    output_ports.add(net)
+                continue
+            if (instance, pin) == driver:
+                outputs[instance].append(net)
+            else:
+                inputs[instance].append(net)
+    directions = {pin["name"]: pin["direction"] for pin in layout.pins}
+    for net in list(output_ports):
+        ports = [pin for instance, pin in layout.nets[net] if instance == "PIN"]
+        if not any(directions.get(port) == "OUTPUT" for port in ports):
+            output_ports.discard(net)
+
+    labels = {instance: unit for instance, unit in units.items() if unit is not None}
+    frontier = [(instance, unit) for instance, unit in labels.items() if unit != PHYSICAL]
+    votes_for = defaultdict(lambda: defaultdict(int))
+    for net in output_ports:
+        votes_for[driven_by[net][0]][TOP_LEVEL] += 1
+    pending = [instance for instance, unit in units.items() if unit is None]
+    while True:
+        votes = votes_for
+        votes_for = defaultdict(lambda: defaultdict(int))
+        for instance, unit in frontier:
+            for net in inputs[instance]:
+                driver = driven_by.get(net)
+                if driver and driver[0] in units and driver[0] not in labels:
+                    votes[driver[0]][unit] += 1
+        frontier = []
+        for instance, tally in votes.items():
+            if instance in labels or instance not in units:
+                continue
+            unit = max(sorted(tally), key=lambda name: tally[name])
+            labels[instance] = unit
+            frontier.append((instance, unit))
+        if not frontier:
+            break
+
+    # Forward from the drivers for cells that load nothing named
+    changed = True
+    while changed:
+        changed = False
+        for instance in pending:
+            if instance in labels:
+                continue
+            tally = defaultdict(int)
+            for net in inputs[instance]:
+                driver = driven_by.get(net)
+                if driver and driver[0] in labels:
+                    tally[labels[driver[0]]] += 1
+            if tally:
+                labels[instance] = max(sorted(tally), key=lambda name: tally[name])
+                changed = True
+    missing = [instance for instance in pending if instance not in labels]
+    if missing:
+        raise ReadError(f"{len(missing)} cells reach no flop, macro or port, such as {sorted(missing)[0]}")
+    return labels
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Split the workload power into clock tree, macros, flops and logic")
+    parser = argparse.ArgumentParser(description="Split the workload power into clock tree, macros, flops and logic, and by unit")
     parser.add_argument("--power", required=True, help="per-instance power table of sign-off (instances.tsv)")
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -183,11 +289,42 @@ def main():
 
     macros = layout.macros()
     parts = defaultdict(lambda: defaultdict(float))
+    part_of = {}
     for name, entry in power.items():
         part = classify(name, entry["cell"], liberty, macros, tree)
+        part_of[name] = part
         for key in ("internal", "switching", "leakage", "total"):
             parts[part][key] += entry[key]
         parts[part]["count"] += 1
+
+    # Units
+    units = {}
+    for name, part in part_of.items():
+        if part in CLOCK_PARTS:
+            continue
+        if part in PHYSICAL_PARTS:
+            units[name] = PHYSICAL
+            continue
+        units[name] = unit_of_name(name)
+        if units[name] is None and part != "logic":
+            raise ReadError(f"cannot attribute {part} instance {name} to a unit")
+    units.update(unit_of_logic(layout, liberty, units, clock_nets, driven_by))
+    for name, part in part_of.items():
+        if part in CLOCK_PARTS:
+            units[name] = "Clock tree"
+    by_unit = defaultdict(lambda: defaultdict(float))
+    for name, entry in power.items():
+        unit = units.get(name)
+        if unit is None:
+            raise ReadError(f"cannot attribute instance {name} to a unit")
+        row = by_unit[unit]
+        row["count"] += 1
+        row["flops"] += part_of[name] == "flops"
+        kind = {"macros": "macro", "flops": "flop"}.get(part_of[name], "other")
+        row[kind] += entry["total"]
+        row["total"] += entry["total"]
+    unit_sum = sum(row["total"] for row in by_unit.values())
+    print(f"power_split: {len(by_unit)} units add up to {unit_sum * 1e3:.3f} mW", flush=True)
 
     # Split each tree cell's switching power over the loads of the nets it drives
     wire = spef_wire_capacitance(args.spef, {net for net in clock_nets if net in driven_by})
@@ -266,6 +403,24 @@ def main():
                  milliwatts(sum(p["switching"] for p in parts.values())),
                  milliwatts(sum(p["leakage"] for p in parts.values())), milliwatts(split_sum), "100.0%"))
 
+    unit_rows = []
+    for _, unit in UNITS:
+        row = by_unit.get(unit)
+        if not row:
+            continue
+        label = f"``{unit}``" if unit.startswith("u_") else unit
+        unit_rows.append((label, f"{int(row['count']):,}", f"{int(row['flops']):,}", milliwatts(row["macro"]),
+                          milliwatts(row["flop"]), milliwatts(row["other"]), milliwatts(row["total"]),
+                          f"{row['total'] / total_w * 100:.1f}%"))
+    unknown_units = set(by_unit) - {unit for _, unit in UNITS}
+    if unknown_units:
+        raise ReadError(f"units without a row: {sorted(unknown_units)}")
+    unit_rows.append(("**Total**", f"{int(sum(row['count'] for row in by_unit.values())):,}",
+                      f"{int(sum(row['flops'] for row in by_unit.values())):,}",
+                      milliwatts(sum(row["macro"] for row in by_unit.values())),
+                      milliwatts(sum(row["flop"] for row in by_unit.values())),
+                      milliwatts(sum(row["other"] for row in by_unit.values())), milliwatts(unit_sum), "100.0%"))
+
     clock_rows = [("Clock tree cells' own (internal)", "", milliwatts(clock_internal),
                    f"{clock_internal / clock_total * 100:.1f}%")]
     for load, label in LOADS:
@@ -303,6 +458,16 @@ def main():
     ]
     lines += table(["Part", "Instances", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
                     "Share"], rows)
+    lines += [""]
+    lines += [
+        "By unit, cells without a hierarchical name (all logic but the flops, the macros and the clock gate) "
+        "count with the unit that most of the nearest flops, macros or output ports on their outputs belong "
+        "to. Logic whose nearest loads are output ports counts as top-level logic, as do the two reset "
+        "synchronizers of the top level.",
+        "",
+    ]
+    lines += table(["Unit", "Instances", "Flops", "Macros (mW)", "Flops (mW)", "Other cells (mW)", "Total (mW)",
+                    "Share"], unit_rows)
     lines += [
         "",
         "The clock tree's switching power is the charge of the nets that its cells drive. It is split over "
