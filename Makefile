@@ -12,7 +12,7 @@ REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(F
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
 	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk eco views check-view-sdc check-views signoff clean \
-	run-name pin-table power-split ir-map clock-latency scan-table integration-figures
+	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table
 
 # A view or report that a failing step leaves behind is no result
 .DELETE_ON_ERROR:
@@ -143,6 +143,13 @@ power-split: run-name
 	python3 scripts/power_split.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
 		--def $(FINAL)/6_final.def --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 		--liberty $(TYP_LIBS) --run $(RUN) --output doc/power_split.rst
+
+# Register loads in the bench's workload run against the clock-gate break-even,
+# costed on the flops of the final netlist and the leaf buffers of that run's
+# power split
+activity-table: run-name
+	python3 scripts/register_activity.py --netlist $(FINAL)/6_final.v --netlist-run $(RUN) \
+		--power-split doc/power_split.rst --liberty $(word 1,$(TYP_LIBS)) --output doc/register_activity.rst
 
 ir-map: run-name
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL)/6_final.def \
