@@ -526,6 +526,66 @@ five taps (north at one sixth, one half and five sixths of the width, south at
 one quarter and three quarters), each on TopMetal1 straps of its own rail. The
 block draws no other TopMetal2.
 
+Power
+-----
+
+Sign-off's power figure is the workload at the typical corner
+(typ_1p20V_25C, 1.2 V). In run r17 the block draws 66.53 mW. The clock tree
+takes 19.53 mW of it and the flops 37.20 mW, of which 36.44 mW is the flops'
+internal power. A flop that holds its value still takes internal energy at
+every clock edge, so power is recovered by removing the edges at which a group
+of flops loads nothing.
+
+The split by part and by unit comes from sign-off's per-instance power of
+run r17 (``make power-split RUN=r17``). Flops, macros and the clock gate keep
+their hierarchy in the flat instance names. Every other cell is counted with
+the unit that most of the nearest flops, macros or output ports on its outputs
+belong to, found by walking back through the nets of the final DEF. The split
+is also part of the integration guide.
+
+.. include:: power_split.rst
+
+Register activity
+~~~~~~~~~~~~~~~~~
+
+The table below shows where the clock edges go. You make it with
+``make activity-table RUN=r17``. The RTL and the testbench are simulated with
+Verilator in the bench's workload run (full-scale noise, all tones on, a tap
+reload while the samples stream), with the kit's Verilog models for the SRAM
+macros and the clock gate. Yosys lists the register bits of the RTL, and a
+pattern table in the script puts every register into exactly one group. A
+group loads in a cycle when at least one of its bits changes in that cycle. A
+clock gate is open in a cycle when its enable or test input is high at the
+edge. The shares are given over the whole run and over the stretch in which
+the samples stream, after the configuration. Only the streaming shares enter
+the verdicts, because continuous streaming is the block's normal operation.
+
+The break-even compares the energy of the edges that a gate would remove
+with the gate's own energy, both from the typical Liberty at 0.1 ns clock
+slew. An edge at a flop that holds its value costs 0.0211 pJ at the clock pin
+(run r17's mix of sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2). The clk leaf buffers
+of run r17 draw 17.10 mW for 6,317 flops, which is another 0.0197 pJ per flop
+and cycle. One sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops)
+costs 0.0290 pJ a cycle. A gate for 32 flops therefore pays for itself once
+the flops hold their value in more than 0.0290 / (32 x 0.0408) = 2.2% of the
+cycles.
+
+Note the following when you read the verdicts:
+
+* The estimate assumes an enable that is high in exactly the cycles in which
+  the group loads. The enable logic and its wiring are not counted, and
+  neither is the gate's own clock pin on the net above it.
+* The synchronizers must sample every edge, so they stay on the free-running
+  clock whatever their figures.
+* ``u_tone.u_clock_gate`` is open in every streaming cycle of the workload, so
+  the u_tone groups behind it see every edge while the samples stream. Their
+  savings are counted against that open share.
+* The groups in the tck domain are costed at 20 MHz.
+* The RTL holds 6,548 register bits, while synthesis keeps 6,317 flops in run
+  r17. The groups are counted in RTL bits.
+
+.. include:: register_activity.rst
+
 Clock tree
 ----------
 

@@ -141,4 +141,7 @@ outputs by name. `make integration-figures RUN=r17` renews the generated
 tables of the integration guide (doc/integration.rst) and the IR drop picture
 from the final database and sign-off's outputs of the named run; its parts
 are `make pin-table`, `ir-map`, `power-split`, `clock-latency` and
-`scan-table`.
+`scan-table`. `make activity-table RUN=r17` simulates the workload run with
+Verilator and writes the register activity and clock-gating break-even
+table (doc/register_activity.rst) from the final netlist and power split of
+the named run. The specification's Power section explains both tables.
