@@ -50,7 +50,8 @@ GROUPS = [
 
     (r"u_cfg", r"state|action|action_issue|words_left|cfg_error|s_cfg_tready|swap_wait", "u_cfg", "parser state"),
     (r"u_cfg", r"word", "u_cfg", "word register"),
-    (r"u_cfg", r"tap_\w+", "u_cfg", "tap write pipeline"),
+    (r"u_cfg", r"tap_branch|tap_low_word|tap_second", "u_cfg", "tap word assembly"),
+    (r"u_cfg", r"tap_pipe_\w+|tap_done_pipe", "u_cfg", "tap write pipeline"),
     (r"u_cfg", r"tone_wr_\w+", "u_cfg", "tone write registers"),
     (r"u_cfg", r"sine_entry", "u_cfg", "sine write address"),
 
@@ -628,20 +629,22 @@ def main():
                  for gate in gates}
     rows = []
     chosen = {"groups": 0, "flops": 0, "saving": 0.0, "cost": 0.0}
-    for key in sorted(groups, key=lambda key: (key[0].split(".")[0], key[0], key[1])):
-        members = groups[key]
-        if len(members["clocks"]) != 1:
-            raise Failure(f"group {key[0]} {key[1]} is clocked by {sorted(members['clocks'])}")
-        clock = next(iter(members["clocks"]))
+    # A group split by a clock gate gets a row for each of its clocks
+    parts = []
+    for key, members in groups.items():
+        for clock in sorted(members["clocks"]):
+            paths = [path for path in members["registers"] if registers[path]["clock"] == clock]
+            parts.append((key, clock, paths, sum(registers[path]["bits"] for path in paths)))
+    for key, clock, paths, bits in sorted(parts, key=lambda part: (part[0][0].split(".")[0],) + part[0] + part[1:2]):
         domain = "tck" if clock == "tck" else "clk"
         loads = set()
-        for path in members["registers"]:
+        for path in paths:
             loads |= loaded[path]
         load_run, load_stream = share(loads, domain, False), share(loads, domain, True)
         edges = gate_open[clock][1] if clock in gates else 1.0
         frequency = 1e9 / periods[domain]
-        saving = members["bits"] * max(edges - load_stream, 0.0) * (flop_cycle + leaf_cycle) * 1e-12 * frequency
-        cost = math.ceil(members["bits"] / flops_per_gate) * gate_cycle * 1e-12 * frequency
+        saving = bits * max(edges - load_stream, 0.0) * (flop_cycle + leaf_cycle) * 1e-12 * frequency
+        cost = math.ceil(bits / flops_per_gate) * gate_cycle * 1e-12 * frequency
         # A synchronizer must sample every edge of its clock
         if key[1] in FREE_RUNNING:
             verdict = f"stay ({key[1]})"
@@ -649,13 +652,13 @@ def main():
             verdict = "gate" if saving > cost else "stay"
         if verdict == "gate":
             chosen["groups"] += 1
-            chosen["flops"] += members["bits"]
+            chosen["flops"] += bits
             chosen["saving"] += saving
             chosen["cost"] += cost
-        rows.append((f"``{key[0]}``", key[1], f"{members['bits']:,}", f"``{clock}``", percent(load_run),
+        rows.append((f"``{key[0]}``", key[1], f"{bits:,}", f"``{clock}``", percent(load_run),
                      percent(load_stream), percent(edges) if clock in gates else "", f"{saving * 1e3:.3f}",
                      f"{cost * 1e3:.3f}", verdict))
-        print(f"  {key[0]:22} {key[1]:22} {members['bits']:5} bits  load {load_run * 100:5.1f}% run, "
+        print(f"  {key[0]:22} {key[1]:22} {clock:20} {bits:5} bits  load {load_run * 100:5.1f}% run, "
               f"{load_stream * 100:5.1f}% streaming  saving {saving * 1e3:.3f} mW  cost {cost * 1e3:.3f} mW  "
               f"{verdict}", flush=True)
 
@@ -703,7 +706,7 @@ def main():
                     "Saving (mW)", "Gate cost (mW)", "Verdict"], rows)
     lines += [
         "",
-        f"The {chosen['groups']} groups with the verdict gate hold {chosen['flops']:,} flops. Gating them would "
+        f"The {chosen['groups']} rows with the verdict gate hold {chosen['flops']:,} flops. Gating them would "
         f"save an estimated {chosen['saving'] * 1e3:.2f} mW for {chosen['cost'] * 1e3:.2f} mW of gates.",
     ]
     Path(args.output).write_text("\n".join(lines) + "\n")
