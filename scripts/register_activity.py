@@ -689,7 +689,11 @@ def main():
     energy_rows = [
         (f"{args.gate_cell} clock pin, both edges", f"{gate_clock:.4f}"),
         (f"{args.gate_cell} gated clock output, both edges", f"{gate_arc:.4f}"),
-        ("Flop clock pin holding its value, both edges", f"{flop_cycle:.4f}"),
+    ]
+    energy_rows += [(f"{cell} clock pin holding its value, both edges ({count:,} in run {args.netlist_run})",
+                     f"{flop_energy(library, cell, args.slew):.4f}") for cell, count in sorted(flops.items())]
+    energy_rows += [
+        ("Flop clock pin, mean over the netlist", f"{flop_cycle:.4f}"),
         (f"Leaf buffer share per flop ({leaf_watts * 1e3:.2f} mW, {leaf_count:,} buffers, {flop_count:,} flops)",
          f"{leaf_cycle:.4f}"),
     ]
