@@ -559,13 +559,16 @@ clock gate is open in a cycle when its enable or test input is high at the
 edge. The shares are given over the whole run and over the stretch in which
 the samples stream, after the configuration. Only the streaming shares enter
 the verdicts, because continuous streaming is the block's normal operation.
+The shares come from the RTL simulation that the table's header names (the
+workload run at seed 1), not from a flow run. The energies come from the
+final netlist and the power split of run r17.
 
 The break-even compares the energy of the edges that a gate would remove
 with the gate's own energy, both from the typical Liberty at 0.1 ns clock
 slew. An edge at a flop that holds its value costs 0.0211 pJ at the clock pin
 (run r17's mix of sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2). The clk leaf buffers
 of run r17 draw 17.10 mW for 6,317 flops, which is another 0.0197 pJ per flop
-and cycle. One sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops)
+and cycle, so an idle flop could save 0.0408 pJ a cycle. One sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops)
 costs 0.0290 pJ a cycle. A gate for 32 flops therefore pays for itself once
 the flops hold their value in more than 0.0290 / (32 x 0.0408) = 2.2% of the
 cycles.
@@ -578,7 +581,7 @@ Note the following when you read the verdicts:
 * The synchronizers must sample every edge, so they stay on the free-running
   clock whatever their figures.
 * ``u_tone.u_clock_gate`` is open in every streaming cycle of the workload, so
-  the u_tone groups behind it see every edge while the samples stream. Their
+  the ``u_tone`` groups behind it see every edge while the samples stream. Their
   savings are counted against that open share.
 * The groups in the tck domain are costed at 20 MHz.
 * The RTL holds 6,548 register bits, while synthesis keeps 6,317 flops in run

@@ -672,7 +672,7 @@ def main():
         f"The workload run lasts {cycles['clk']:,} clk cycles and {cycles['tck']:,} tck cycles. After the "
         f"configuration, samples enter in every cycle from clk cycle {first:,} to {last:,}, and the streaming "
         f"columns count only those {samples:,} cycles. The RTL holds {total_bits:,} register "
-        f"bits, of which synthesis keeps {flop_count:,} flops in run {args.netlist_run}.",
+        f"bits, and the netlist of run {args.netlist_run} has {flop_count:,} flops.",
         "",
     ]
     gate_rows = [(f"``{gate}``", f"{sum(entry['bits'] for entry in registers.values() if entry['clock'] == gate):,}",
