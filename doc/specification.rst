@@ -148,6 +148,14 @@ frame boundary (see Configuration timing).
 Eight 12 x 16 multipliers (four taps, I and Q) feed an adder tree; the sum is
 rounded once.
 
+The filter bank's read-alignment, operand, product, sum and output registers
+and the whole FFT run on a gated clock (``u_stream_gate``) whose enable is
+``running``. It opens in the cycle after sample 0 is taken and stays open
+until reset. Before sample 0 these registers and their inputs hold zero, so
+gating them changes no value that a valid sample carries. The bank select,
+the swap and column-valid flops stay on the free-running clock, since tap
+writes and swaps come before sample 0.
+
 FFT
 ---
 
@@ -254,6 +262,12 @@ in the pipeline, while a configuration write to a tone-engine memory or
 register waits, and during BIST. The tone enables, the frame counter and the
 counters that open the gate are on the free-running clock.
 
+The FIR's coefficient bank and its eight partial sums have a gate of their own
+(``u_tone.u_fir.u_clock_gate``) on the free-running clock. Its enable is the
+tone gate's enable and either a product in the last lane stage or a
+coefficient load. These registers therefore see exactly the tone-clock edges
+in which they load, and no others.
+
 Memory accesses per frame
 -------------------------
 
@@ -338,6 +352,14 @@ soon as it reaches the filter bank.
 frames. A write accepted in cycle c takes effect from the first frame f with
 c below A(f) + K\ :sub:`tone`; every earlier frame uses the old contents.
 Before sample 0 every write takes effect from frame 0.
+
+The parser's item registers (the tap word, the tone write word, address and
+kind, and the sine entry count) and the tap write pipeline run on a gated
+clock (``u_cfg.u_clock_gate``). It is open in the cycle after a word is
+accepted and while a tap write or swap is in the pipeline, its last stage
+included, so that the stage's valid flag is cleared. The parser state, the
+word register and TREADY stay on the free-running clock, because they load
+when a word is accepted, and ``s_cfg_tvalid`` comes straight from a port.
 
 The constants are those of the RTL as built:
 
@@ -454,6 +476,14 @@ Each collar holds MEN and BIST_MEN low for one cycle on both sides of every
 BIST_EN edge, as the macro datasheet requires. BIST_EN is registered and
 cleared synchronously, so it falls at a clock edge even when ``rst_n`` cuts a
 test short.
+
+The controller's march, its broadcast bus and results, and the ten collars
+run on a gated clock (``u_mbist.u_clock_gate``). The gate is open while the
+synchronized run request is high and for 15 cycles after it falls, which
+covers the return to IDLE, the bus clearing and the collars' six cycles back
+to function. It is also open during reset and for 15 cycles after it, since
+the collars clear synchronously. The run synchronizer, its edge detector, the
+datapath hold and the gate's own counter stay on the free-running clock.
 
 BIST is started and read through the TAP (MBIST_CTRL and MBIST_STATUS). The
 control reaches the clk domain through ``chnl_sync``, and the status returns
@@ -1085,5 +1115,6 @@ inside its wrapper, and the wrapper instances are named after the memory:
 ``u_pfb.hist_ram_0`` to ``u_pfb.hist_ram_3``, ``u_pfb.tap_ram_0``,
 ``u_pfb.tap_ram_1``, ``u_binbuf.bin_ram``, ``u_tone.state_ram``,
 ``u_tone.sine_ram`` and ``u_tone.resamp_ram``. The other units are ``u_adc_in``,
-``u_fft``, ``u_cfg``, ``u_out``, ``u_mbist``, ``u_tap``, with
-``u_tone.u_clock_gate`` for the tone engine's gate.
+``u_fft``, ``u_cfg``, ``u_out``, ``u_mbist``, ``u_tap``. The clock gates are
+``u_tone.u_clock_gate``, ``u_tone.u_fir.u_clock_gate``, ``u_cfg.u_clock_gate``,
+``u_mbist.u_clock_gate`` and ``u_stream_gate``.

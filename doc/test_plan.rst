@@ -470,8 +470,13 @@ design out of the testbench.
 
 The proof runs on ``chnl_top`` with every unit but the BIST controller and the
 reset synchronizers as a black box, whose outputs are then free inputs, from
-``rst_n`` asserted in the first cycle (abc pdr, under a second). The same
-property without the ``test_mode`` term fails, as it must.
+``rst_n`` asserted in the first cycle (abc pdr, under a second). The BIST
+controller runs behind its own clock gate, so the proof reads a behavioural
+model of sg13g2_slgcp_1 (``scripts/clock_gate_model.sv``, a latch and an AND)
+and runs with one step per clock edge (``multiclock on``). The same property
+without the ``test_mode`` term fails at step 11, and without the
+``datapath_rst_n`` term at step 15, after the gated controller has raised
+``bist_mode``, as they must.
 
 Mutants
 -------
@@ -522,7 +527,31 @@ with six survivors. The runs and checks added since answer them as follows.
        ``tap_ram_0`` high in cycle 2 of the first pass, a settle cycle
      - caught
 
-The draw after these runs passes at 96.7% over all modules (29 of 30) and 100%
+The draw after these runs passed at 96.7% over all modules (29 of 30) and 100%
 in control logic (20 of 20), with 19 left. One earlier survivor, a
 ``scan_out`` bit held low by a stuck ``test_mode`` term, led to the scan path
 check in the tap run.
+
+The clock gates added for power change the draw. On the RTL with the five
+gates, ``signoff run --only mutants`` passes at 93.3% over all modules (28 of
+30) and 95% in control logic (19 of 20). The testbench and its cases were not
+changed for the gates, so two new survivors stay open as listed misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the runs miss it
+   * - 26
+     - The enable of ``u_stream_gate`` (``running``) stuck at 1
+     - The gate is then always open, as the clock was before the gate. No
+       port changes, only the power and register values that no valid
+       sample carries. The register
+       activity table (``make activity-table``) shows the gate's open share,
+       but no run fails on it.
+   * - 91
+     - The reset of ``u_cfg.tap_pipe_swap`` removed
+     - The simulator starts these flops at zero, which is their reset value,
+       so no run sees the difference. A run that starts the flops at random
+       values would be needed.

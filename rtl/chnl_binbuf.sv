@@ -5,6 +5,7 @@ module chnl_binbuf #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        bist_clk,
   input  logic                        bist_rst_n,
   input  logic                        fft_valid,
   input  logic [$clog2(NUM_BINS)-1:0] fft_index,
@@ -75,6 +76,7 @@ module chnl_binbuf #(
 
   chnl_sram_tp256x32 bin_ram (
     .clk          (clk),
+    .bist_clk     (bist_clk),
     .bist_rst_n   (bist_rst_n),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),

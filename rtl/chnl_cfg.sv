@@ -5,6 +5,7 @@ module chnl_cfg #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [31:0]  s_cfg_tdata,
   input  logic         s_cfg_tvalid,
@@ -243,11 +244,37 @@ module chnl_cfg #(
     end
   end
 
+  logic        tap_pipe_wr_en [S];
+  logic [5:0]  tap_pipe_addr  [S];
+  logic [63:0] tap_pipe_data  [S];
+  logic        tap_pipe_swap  [S];
+
+  // Gated clock for the item registers and the tap pipeline
+  // These registers change only on a word action or while a tap write or
+  // swap is in the pipeline, so the gate opens for exactly those cycles.
+  // The last stage is included, so that its valid flag is cleared.
+  logic item_enable;
+  logic item_clk;
+
+  always_comb begin
+    item_enable = (action != ACT_NONE);
+    for (int i = 0; i < S; i++) begin
+      item_enable = item_enable || tap_pipe_wr_en[i] || tap_pipe_swap[i];
+    end
+  end
+
+  chnl_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (item_enable),
+    .test_mode (test_mode),
+    .gclk      (item_clk)
+  );
+
   // Tap items
   logic [5:0]  tap_branch;
   logic [31:0] tap_low_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_branch <= '0;
       tap_low_word <= '0;
@@ -265,12 +292,8 @@ module chnl_cfg #(
   // Tap pipeline toward the filter bank
   // Writes and the swap share one register chain so the swap can never
   // overtake a write sent before it.
-  logic        tap_pipe_wr_en [S];
-  logic [5:0]  tap_pipe_addr  [S];
-  logic [63:0] tap_pipe_data  [S];
-  logic        tap_pipe_swap  [S];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < S; i++) begin
         tap_pipe_wr_en[i] <= 1'b0;
@@ -328,7 +351,7 @@ module chnl_cfg #(
   // Tone engine write
   logic [7:0] sine_entry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_wr_kind <= KIND_TONE;
       tone_wr_addr <= '0;
@@ -358,7 +381,7 @@ module chnl_cfg #(
   end
 
   // Load the data word by word, coefficients shift in from the top
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_wr_data <= '0;
     end else begin

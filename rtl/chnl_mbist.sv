@@ -3,6 +3,7 @@
 module chnl_mbist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   // TAP side, tck domain
   input  logic       mbist_run,
@@ -12,6 +13,7 @@ module chnl_mbist (
   output logic [9:0] mbist_fail,
 
   output logic       bist_hold,
+  output logic       bist_clk,
 
   // broadcast bus to the collars
   output logic [9:0] bist_mode,
@@ -66,6 +68,35 @@ module chnl_mbist (
 
   assign start = run_sync & !run_prev;
 
+  // Gated clock for the march, the bus and the collars
+  // The gate stays open for TAIL_CYCLES after run falls, which covers the
+  // controller's return to IDLE, the bus clearing and the collars' own six
+  // cycles back to function. It also opens through reset, because the
+  // collars clear synchronously.
+  localparam int TAIL_CYCLES = 15;
+
+  logic [3:0] tail_count;
+  logic       gate_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count <= 4'(TAIL_CYCLES);
+    end else if (run_sync) begin
+      tail_count <= 4'(TAIL_CYCLES);
+    end else if (tail_count != 4'd0) begin
+      tail_count <= tail_count - 4'd1;
+    end
+  end
+
+  assign gate_enable = run_sync || tail_count != 4'd0;
+
+  chnl_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gclk      (bist_clk)
+  );
+
   // March position
   state_t     state;
   logic [3:0] wait_count;
@@ -90,7 +121,7 @@ module chnl_mbist (
   assign element_end  = descending ? address == 8'd0 : address == 8'd255;
   assign next_element = element + 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       wait_count <= 4'd0;
@@ -153,7 +184,7 @@ module chnl_mbist (
   end
 
   // drive the broadcast bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mode     <= 10'd0;
       bist_op_valid <= 1'b0;
@@ -174,7 +205,7 @@ module chnl_mbist (
   // collect the results
   logic [9:0] fail_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_in <= 10'd0;
     end else begin
@@ -182,7 +213,7 @@ module chnl_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;

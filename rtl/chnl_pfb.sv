@@ -6,6 +6,7 @@ module chnl_pfb #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         stream_clk,
 
   input  logic         adc_valid,
   input  logic [23:0]  adc_data,
@@ -25,6 +26,7 @@ module chnl_pfb #(
   output logic [15:0]  pfb_re,
   output logic [15:0]  pfb_im,
 
+  input  logic         bist_clk,
   input  logic         bist_rst_n,
   input  logic [5:0]   bist_mode,
   input  logic         bist_op_valid,
@@ -65,6 +67,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 hist_ram_0 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (hist_rd_en[0]),
     .rd_addr       (ram_addr),
@@ -83,6 +86,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 hist_ram_1 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (hist_rd_en[1]),
     .rd_addr       (ram_addr),
@@ -101,6 +105,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 hist_ram_2 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (hist_rd_en[2]),
     .rd_addr       (ram_addr),
@@ -119,6 +124,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 hist_ram_3 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (hist_rd_en[3]),
     .rd_addr       (ram_addr),
@@ -137,6 +143,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 tap_ram_0 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (tap_rd_en[0]),
     .rd_addr       (ram_addr),
@@ -155,6 +162,7 @@ module chnl_pfb #(
 
   chnl_sram_sp64x64 tap_ram_1 (
     .clk           (clk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (tap_rd_en[1]),
     .rd_addr       (ram_addr),
@@ -230,7 +238,7 @@ module chnl_pfb #(
   logic         rd2_bank;
   logic [3:0]   rd2_select [1:3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd1_valid <= 1'b0;
       rd1_branch <= '0;
@@ -287,7 +295,7 @@ module chnl_pfb #(
   logic [B-1:0] op_branch;
   logic [1:0]   op_frame;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         op_sample[k] <= '0;
@@ -318,7 +326,7 @@ module chnl_pfb #(
   logic [B-1:0]       part_branch;
   logic [1:0]         part_frame;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         part_high_re[k] <= '0;
@@ -366,7 +374,7 @@ module chnl_pfb #(
   logic [B-1:0]       sum_branch;
   logic [1:0]         sum_frame;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
@@ -383,7 +391,7 @@ module chnl_pfb #(
   end
 
   // Saturate
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       pfb_re <= '0;
       pfb_im <= '0;

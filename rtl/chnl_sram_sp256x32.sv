@@ -12,6 +12,7 @@ module chnl_sram_sp256x32 (
   input  logic [31:0] wr_data,
 
   // BIST
+  input  logic        bist_clk,
   input  logic        bist_rst_n,
   input  logic        bist_mode,
   input  logic        bist_op_valid,
@@ -37,7 +38,7 @@ module chnl_sram_sp256x32 (
     .DEPTH (256),
     .WIDTH (32)
   ) u_collar (
-    .clk              (clk),
+    .clk              (bist_clk),
     .bist_rst_n       (bist_rst_n),
     .bist_mode        (bist_mode),
     .bist_op_valid    (bist_op_valid),

@@ -12,6 +12,7 @@ module chnl_sram_sp64x64 (
   input  logic [63:0] wr_data,
 
   // BIST
+  input  logic        bist_clk,
   input  logic        bist_rst_n,
   input  logic        bist_mode,
   input  logic        bist_op_valid,
@@ -37,7 +38,7 @@ module chnl_sram_sp64x64 (
     .DEPTH (64),
     .WIDTH (64)
   ) u_collar (
-    .clk              (clk),
+    .clk              (bist_clk),
     .bist_rst_n       (bist_rst_n),
     .bist_mode        (bist_mode),
     .bist_op_valid    (bist_op_valid),

@@ -21,6 +21,7 @@ module chnl_tone #(
   output logic [31:0]               tone_data,
   output logic [2:0]                tone_user,
   output logic                      tone_last,
+  input  logic                      bist_clk,
   input  logic                      bist_rst_n,
   input  logic [2:0]                bist_mode,
   input  logic                      bist_op_valid,
@@ -120,6 +121,7 @@ module chnl_tone #(
 
   chnl_sram_sp64x64 state_ram (
     .clk           (gclk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (state_rd_en),
     .rd_addr       (state_rd_addr),
@@ -142,6 +144,7 @@ module chnl_tone #(
 
   chnl_sram_sp256x32 sine_ram (
     .clk           (gclk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (sine_rd_en),
     .rd_addr       (sine_rd_addr),
@@ -164,6 +167,7 @@ module chnl_tone #(
 
   chnl_sram_tp256x32 resamp_ram (
     .clk           (gclk),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (bist_rst_n),
     .rd_en         (hist_rd_en),
     .rd_addr       (hist_rd_addr),
@@ -214,6 +218,9 @@ module chnl_tone #(
   chnl_tone_fir u_fir (
     .clk          (gclk),
     .rst_n        (rst_n),
+    .free_clk     (clk),
+    .tone_enable  (gate_enable),
+    .test_mode    (test_mode),
     .coef_load    (coef_load),
     .coef_data    (tone_wr_data),
     .lane_load    (lane_load),

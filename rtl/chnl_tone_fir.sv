@@ -3,6 +3,9 @@
 module chnl_tone_fir (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         free_clk,
+  input  logic         tone_enable,
+  input  logic         test_mode,
   input  logic         coef_load,
   input  logic [127:0] coef_data,
   input  logic         lane_load,
@@ -26,10 +29,27 @@ module chnl_tone_fir (
     end
   endfunction
 
+  // Gated clock for the coefficient bank and the partial sums
+  // The gate runs from the free-running clock with the tone gate's enable
+  // folded in, so these registers see exactly the edges of the tone clock
+  // in which they load.
+  logic product_valid;
+  logic bank_enable;
+  logic bank_clk;
+
+  assign bank_enable = tone_enable && (product_valid || coef_load);
+
+  chnl_clock_gate u_clock_gate (
+    .clk       (free_clk),
+    .enable    (bank_enable),
+    .test_mode (test_mode),
+    .gclk      (bank_clk)
+  );
+
   // Coefficient bank
   logic [15:0] coef [8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         coef[k] <= '0;
@@ -109,7 +129,6 @@ module chnl_tone_fir (
   logic        lane_chain;
   logic [34:0] lane_pick_i;
   logic [34:0] lane_pick_q;
-  logic        product_valid;
   logic [2:0]  product_tone;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +184,7 @@ module chnl_tone_fir (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < 8; t++) begin
         partial_i[t] <= '0;

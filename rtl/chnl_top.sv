@@ -71,6 +71,7 @@ module chnl_top #(
   logic       bist_data;
   logic       bist_clear;
   logic [9:0] bist_fail;
+  logic       bist_clk;
 
   // Converter input
   logic                adc_valid;
@@ -95,6 +96,20 @@ module chnl_top #(
     .gap_flag     (gap_flag)
   );
 
+  // Gated clock for the filter bank pipeline and the FFT
+  // Both wait for sample 0 and then run in every cycle until reset, so the
+  // gate opens with running. Before sample 0 their inputs and registers hold
+  // zeros, and the bank select that the pipeline would sample is not used
+  // until a valid sample carries it.
+  logic stream_clk;
+
+  chnl_clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (running),
+    .test_mode (test_mode),
+    .gclk      (stream_clk)
+  );
+
   // Filter bank
   logic                tap_wr_en;
   logic [5:0]          tap_wr_addr;
@@ -112,6 +127,7 @@ module chnl_top #(
   ) u_pfb (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
+    .stream_clk    (stream_clk),
     .adc_valid     (adc_valid),
     .adc_data      (adc_data),
     .adc_branch    (adc_branch),
@@ -127,6 +143,7 @@ module chnl_top #(
     .pfb_frame     (pfb_frame),
     .pfb_re        (pfb_re),
     .pfb_im        (pfb_im),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (clk_rst_n),
     .bist_mode     (bist_mode[5:0]),
     .bist_op_valid (bist_op_valid),
@@ -147,7 +164,7 @@ module chnl_top #(
   chnl_fft #(
     .NUM_BINS (NUM_BINS)
   ) u_fft (
-    .clk        (clk),
+    .clk        (stream_clk),
     .rst_n      (datapath_rst_n),
     .pfb_valid  (pfb_valid),
     .pfb_branch (pfb_branch),
@@ -185,6 +202,7 @@ module chnl_top #(
     .bin_rd_en     (bin_rd_en),
     .bin_rd_addr   (bin_rd_addr),
     .bin_rd_data   (bin_rd_data),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (clk_rst_n),
     .bist_mode     (bist_mode[6]),
     .bist_op_valid (bist_op_valid),
@@ -227,6 +245,7 @@ module chnl_top #(
     .tone_data     (tone_data),
     .tone_user     (tone_user),
     .tone_last     (tone_last),
+    .bist_clk      (bist_clk),
     .bist_rst_n    (clk_rst_n),
     .bist_mode     (bist_mode[9:7]),
     .bist_op_valid (bist_op_valid),
@@ -257,6 +276,7 @@ module chnl_top #(
   chnl_cfg u_cfg (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
+    .test_mode     (test_mode),
     .s_cfg_tdata   (s_cfg_tdata),
     .s_cfg_tvalid  (s_cfg_tvalid),
     .s_cfg_tlast   (s_cfg_tlast),
@@ -284,6 +304,7 @@ module chnl_top #(
   chnl_mbist u_mbist (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .test_mode     (test_mode),
     .mbist_run     (mbist_run),
     .mbist_sel     (mbist_sel),
     .bist_fail     (bist_fail),
@@ -291,6 +312,7 @@ module chnl_top #(
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
     .bist_hold     (bist_hold),
+    .bist_clk      (bist_clk),
     .bist_mode     (bist_mode),
     .bist_op_valid (bist_op_valid),
     .bist_op_write (bist_op_write),

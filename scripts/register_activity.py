@@ -12,6 +12,9 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_files import table  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 TRACE_TOP = "activity_trace"
 TRACE_DRIVER = ROOT / "scripts" / "activity_trace.sv"
@@ -542,15 +545,6 @@ def describe():
     if result.returncode != 0 or not result.stdout.strip():
         raise Failure("git describe failed")
     return result.stdout.strip()
-
-
-def table(header, rows):
-    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(item).ljust(width) for item, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(item).ljust(width) for item, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return lines
 
 
 def percent(value):
