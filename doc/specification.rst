@@ -676,10 +676,46 @@ Trunk
 
 Taps
    Each channel tap stands at the mean height of its macros' clock pins, and
-   every clk sink hangs on its nearest tap. The tone engine's clock gate has a
-   tap of its own, and its gated clock drives a second trunk with its own hub,
-   branches and taps. A tap starts as sg13g2_buf_8 and is sized with the tree
-   below it.
+   every clk sink hangs on its nearest tap. A tap starts as sg13g2_buf_8 and
+   is sized with the tree below it.
+
+Clock gates
+   Each of the five clock gates has a tap of its own, taken from the trunk's
+   corner, and its gated clock drives a trunk of its own with a hub at the
+   gate, branches and taps, planned over its own registers as for clk. A
+   gate's tap stands at the gate, which placement puts beside its enable
+   logic. A gate more than one stage (350 um) from the corner is reached by
+   repeaters. The gated trunks start a gate's delay late, and the corner is
+   about 0.3 ns ahead of the hub, so a gated tree's taps arrive at about the
+   same time as clk's own taps. All taps, gated or not, are then padded to
+   the latest one as below, so each gated register group is balanced against
+   every other group. The gates' own taps are not padded.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Gate
+        - Group
+        - Taps (run r18)
+      * - ``u_tone.u_clock_gate``
+        - tone engine datapath and its three memories
+        - 9
+      * - ``u_tone.u_fir.u_clock_gate``
+        - FIR coefficient bank and partial sums
+        - 5
+      * - ``u_cfg.u_clock_gate``
+        - configuration item registers and tap write pipeline
+        - 8
+      * - ``u_mbist.u_clock_gate``
+        - MBIST controller and the ten collars
+        - 6
+      * - ``u_stream_gate``
+        - filter bank pipeline and FFT
+        - 13
+
+   A gated group whose registers placement has spread gets a tap in every
+   region that holds some of them, and in run r18 six gated taps serve 1 to
+   8 registers. They toggle only while their gate is open.
 
 Tree below the taps
    The tree builder builds each tap's tree with clusters of at most 8 sinks

@@ -371,9 +371,13 @@ proc clock_trunk::stack_pads {name} {
   }
   set width [tcl::mathfunc::max {*}[lmap inst $own {[$inst getMaster] getWidth}]]
 
-  # Try the tap's own spot first, then spots a cell width aside, since a
-  # gate's tap can share its channel's spot
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+  # Try the tap's own spot first, then spots a cell width aside, since the
+  # taps of gated trees can share a spot with another tree's tap
+  set shifts {0}
+  for {set shift 1} {$shift <= 12} {incr shift} {
+    lappend shifts $shift [expr {-$shift}]
+  }
+  foreach shift $shifts {
     set x [expr {$tap_x + $shift * $width}]
     set tap_orient [free_row $x $tap_y $width $height $own]
     if {$tap_orient eq ""} continue
@@ -763,6 +767,7 @@ proc clock_trunk::build {} {
   variable trunk_layers
   variable ndr_name
   variable max_fanout
+  variable max_stage
   variable macro_pattern
 
   set block [ord::get_db_block]
@@ -901,12 +906,19 @@ proc clock_trunk::build {} {
     $corner_net [list $die_middle $run_y] $geometry]
 
   # Each clock gate takes a tap from the corner and drives a hub and
-  # branches of its own, since its tree starts a gate's delay late
+  # branches of its own, since its tree starts a gate's delay late. A gate
+  # more than a stage from the corner is reached by repeaters.
   set number 0
   foreach gate $gates {
     lassign $gate iterm x y gated_net
     incr number
-    set gate_tap [add_buffer clk_tap_gate_$number $x $y $corner_net tap]
+    set gate_parent $corner_net
+    set distance [um [expr {abs($x - $die_middle) + abs($y - $run_y)}]]
+    if {$distance > $max_stage} {
+      set gate_parent [run_to clk_trunk_gate_${number}_run clk_trunk_gate_${number}_end $corner_net \
+        $die_middle $run_y $x $y]
+    }
+    set gate_tap [add_buffer clk_tap_gate_$number $x $y $gate_parent tap]
     $iterm disconnect
     $iterm connect $gate_tap
     dict set nodes clk_tap_gate_$number sinks 1

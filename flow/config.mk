@@ -79,9 +79,15 @@ export CAP_MARGIN = 20
 # The designed trunk (flow/clock_trunk.tcl) adds -apply_ndr none and
 # -clk_nets for its taps. CTS_ARGS replaces CTS_CLUSTER_SIZE and
 # CTS_BUF_DISTANCE, so their values stand here as flags: 8 sinks a cluster
-# keeps IHP's fanout limit of 8.
+# keeps IHP's fanout limit of 8. At the tree builder's default cluster
+# diameter, many leaves of run r17 drove fewer than 8 flops where its flops
+# stand spread out, so a cluster may span 100 um. The builder's dummy loads,
+# added to even out the load of leaves that are not full, balance nothing
+# that the designed trunk's taps do not already pad, so none are added
+# (specification, Clock tree).
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+	-distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load \
 	-buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
