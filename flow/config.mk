@@ -75,6 +75,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Parasitic estimates from the kit's extraction rules and via resistance
+# (flow/layer_rc.tcl), in place of the platform's fit to other designs
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Clock tree
 # The designed trunk (flow/clock_trunk.tcl) adds -apply_ndr none and
 # -clk_nets for its taps. CTS_ARGS replaces CTS_CLUSTER_SIZE and

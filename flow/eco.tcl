@@ -101,7 +101,7 @@ proc signal_nets { block } {
 extract_routed $::env(ECO_FROM) 6_eco_before
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(CHNL_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 foreach net [sta::find_all_clk_nets] {

@@ -34,7 +34,7 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # Every register clocked, no loops
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
