@@ -12,7 +12,8 @@ REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(F
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
 	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk eco views check-view-sdc check-views signoff clean \
-	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table
+	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table \
+	setup-correlation
 
 # A view or report that a failing step leaves behind is no result
 .DELETE_ON_ERROR:
@@ -150,6 +151,22 @@ power-split: run-name
 activity-table: run-name
 	python3 scripts/register_activity.py --netlist $(FINAL)/6_final.v --netlist-run $(RUN) \
 		--power-split doc/power_split.rst --liberty $(word 1,$(TYP_LIBS)) --output doc/register_activity.rst
+
+# The worst setup endpoints at global route against sign-off's parasitics
+# of the final layout (functional mode, slow corner)
+CORR_WORK = build/correlation
+CORR_ENV = CORR_ROOT=$(CURDIR) CORR_SDC=$(CURDIR)/constraints/chnl_func.sdc CORR_COUNT=100
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+setup-correlation: run-name
+	mkdir -p $(CORR_WORK)
+	$(CORR_ENV) CORR_DB=$(abspath $(RESULTS))/5_1_grt.odb CORR_OUT=$(CURDIR)/$(CORR_WORK)/grt.tsv \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_correlation.tcl RUN_LOG_NAME_STEM=setup_correlation_grt
+	$(CORR_ENV) CORR_DB=$(abspath $(FINAL))/6_final.odb CORR_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+		CORR_ENDPOINTS=$(CURDIR)/$(CORR_WORK)/grt.tsv CORR_OUT=$(CURDIR)/$(CORR_WORK)/signoff.tsv \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_correlation.tcl RUN_LOG_NAME_STEM=setup_correlation_signoff
+	python3 scripts/setup_correlation.py --grt $(CORR_WORK)/grt.tsv --signoff $(CORR_WORK)/signoff.tsv \
+		--run $(RUN) --commit $(RUN_COMMIT) --output runs/$(RUN)_setup_correlation.rst
 
 ir-map: run-name
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL)/6_final.def \

@@ -15,3 +15,8 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# The repair after global routing aims at +0.15 ns of setup, the margin that
+# the plan asks at this stage, now that the estimates follow sign-off's
+# extraction (flow/layer_rc.tcl). The tree stage repairs to zero.
+set ::env(SETUP_SLACK_MARGIN) 0.15

@@ -15,7 +15,7 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
   read_spef $::env(TREE_SPEF)
   set parasitics "SPEF [file tail $::env(TREE_SPEF)]"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

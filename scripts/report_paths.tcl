@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Read the func constraints, with the tree's arrivals once it exists
 set ::clock_tree_built [expr {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_buf*" clkbuf*]] > 0}]
 read_sdc constraints/chnl_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {[file exists $::env(RESULTS_DIR)/6_final.spef] && [string match *6_final* $db_file]} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {[llength [$block getNets]] > 0 && [string match *5_* $db_file]} {
