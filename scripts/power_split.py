@@ -390,11 +390,12 @@ def main():
     rows = []
     for part, label in PARTS:
         entry = parts[part]
-        if not entry["count"]:
-            continue
-        rows.append((label, f"{int(entry['count']):,}", milliwatts(entry["internal"]),
-                     milliwatts(entry["switching"]), milliwatts(entry["leakage"]), milliwatts(entry["total"]),
-                     f"{entry['total'] / total_w * 100:.1f}%"))
+        if entry["count"]:
+            rows.append((label, f"{int(entry['count']):,}", milliwatts(entry["internal"]),
+                         milliwatts(entry["switching"]), milliwatts(entry["leakage"]), milliwatts(entry["total"]),
+                         f"{entry['total'] / total_w * 100:.1f}%"))
+        # The subtotal follows the last clock part, even where that part is
+        # empty (a tree without dummy loads)
         if part == CLOCK_PARTS[-1]:
             rows.append(("**Clock tree**", f"{int(sum(parts[p]['count'] for p in CLOCK_PARTS)):,}",
                          milliwatts(clock_internal), milliwatts(clock_switching), milliwatts(clock_leakage),
