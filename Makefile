@@ -155,18 +155,22 @@ activity-table: run-name
 # The worst setup endpoints at global route against sign-off's parasitics
 # of the final layout (functional mode, slow corner)
 CORR_WORK = build/correlation
+# CORR_RC is the layer RC of the global-route estimate: the flow's own, or
+# for a run built before it, the platform's ($(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl).
 CORR_ENV = CORR_ROOT=$(CURDIR) CORR_SDC=$(CURDIR)/constraints/chnl_func.sdc CORR_COUNT=100
+CORR_RC ?= $(CURDIR)/flow/layer_rc.tcl
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 setup-correlation: run-name
 	mkdir -p $(CORR_WORK)
 	$(CORR_ENV) CORR_DB=$(abspath $(RESULTS))/5_1_grt.odb CORR_OUT=$(CURDIR)/$(CORR_WORK)/grt.tsv \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_correlation.tcl RUN_LOG_NAME_STEM=setup_correlation_grt
+		$(ORFS) LAYER_PARASITICS_FILE=$(CORR_RC) run RUN_SCRIPT=$(CURDIR)/scripts/setup_correlation.tcl RUN_LOG_NAME_STEM=setup_correlation_grt
 	$(CORR_ENV) CORR_DB=$(abspath $(FINAL))/6_final.odb CORR_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 		CORR_ENDPOINTS=$(CURDIR)/$(CORR_WORK)/grt.tsv CORR_OUT=$(CURDIR)/$(CORR_WORK)/signoff.tsv \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/setup_correlation.tcl RUN_LOG_NAME_STEM=setup_correlation_signoff
 	python3 scripts/setup_correlation.py --grt $(CORR_WORK)/grt.tsv --signoff $(CORR_WORK)/signoff.tsv \
-		--run $(RUN) --commit $(RUN_COMMIT) --output runs/$(RUN)_setup_correlation.rst
+		--run $(RUN) --commit $(RUN_COMMIT) --layer-rc $(patsubst $(CURDIR)/%,%,$(CORR_RC)) \
+		--output runs/$(RUN)_setup_correlation.rst
 
 ir-map: run-name
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --def $(FINAL)/6_final.def \
