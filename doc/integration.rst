@@ -8,8 +8,10 @@ edge and has its test access on the south edge. Supply enters only through ten
 TopMetal2 pads, the taps of the chip grid. This guide gives what you need to
 place, supply, clock, time and test the four instances.
 
-The figures come from run r17, the signed-off release 1.1 (see the README),
-except where a paragraph names run r12. The
+The figures come from run r19, release 1.2 (see the README), except where a
+paragraph names another run. Run r19 ended SIGNOFF PASS; two of the
+project's own checks failed in it, the views check at one port and the
+clock trunk's layer rule on five nets (see Checks below and the README). The
 included tables are generated from the final database and the sign-off outputs
 and say in their first lines what they were made from. After a new run, renew
 them all with ``make integration-figures RUN=NAME``.
@@ -48,8 +50,8 @@ which holds all ten pads at the ideal supply:
 
 The picture (``make ir-map``) shows the worst drop in every 5 um square, the
 macros in grey and the pads in black. In run r12 the drop was largest at the
-east edge beside ``sine_ram``, far from the north pads. In run r17 the worst
-VSS drop is at (1954.5, 1001.4) um, beside the east group's channels.
+east edge beside ``sine_ram``, far from the north pads. In run r19 the worst
+VSS drop is at (1950.7, 1009.3) um, beside the east group's channels.
 
 IR budget
 ~~~~~~~~~
@@ -69,7 +71,9 @@ The workload power of one instance, taken from sign-off's per-instance power
 at the typical corner, splits as follows (``make power-split``). In run r12,
 whose clock tree was built of ``sg13g2_buf_16`` throughout, the tree took
 49.4 of 96.7 mW. With the tree sized for its loads (specification, Clock tree)
-it takes 19.5 of 66.5 mW in run r17.
+it took 19.5 of 66.5 mW in run r17. With five clock gates and no dummy
+loads in the tree (specification, Power) it takes 10.8 of 41.0 mW in run
+r19.
 
 .. include:: power_split.rst
 
@@ -391,9 +395,9 @@ sets the SDC's derates aside while it measures, so the view script measures
 every setup and hold value again on the block with the derates of 0.95 early
 and 1.05 late on cell and net delays, and writes these values in place of the
 nominal ones. The script stops if its nominal measurement differs from
-``write_timing_model`` by more than 2 ps. In run r17 the derates add up to
-0.276 ns of setup and 0.215 ns of hold at an input at the slow corner, and
-0.108 ns and 0.086 ns at the fast corner.
+``write_timing_model`` by more than 2 ps. In run r19 the derates add up to
+0.270 ns of setup and 0.228 ns of hold at an input at the slow corner, and
+0.107 ns and 0.095 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +441,13 @@ Note the following limits of the models:
   clock or data edge at the block's pins is not reflected.
 * ``write_timing_model`` keeps one delay for each clock-to-output arc, from
   the latest path, so a hold check on an output can read more slack at the
-  top than on the block (44 ps on ``bsr_capture`` at the slow corner).
+  top than on the block (44 ps on ``bsr_capture`` at the slow corner in run
+  r17, 73 ps in run r18, where the ``nor2b`` in front of the output buffer
+  had a 1.04 ns slew on its ``test_mode`` input).
+* In run r19 the model's setup value at ``rst_n`` is 58 ps more pessimistic
+  and its hold value 52 ps less pessimistic than the block at the slow
+  corner, over the check's 50 ps (Checks). The cause is not yet known, so
+  allow 52 ps more hold margin at ``rst_n``.
 * Only the functional mode is modelled. Scan shift and memory BIST are
   timed on the block with ``chnl_top_shift.sdc`` and ``chnl_top_mbist.sdc``.
 * ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the

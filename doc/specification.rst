@@ -560,14 +560,23 @@ Power
 -----
 
 Sign-off's power figure is the workload at the typical corner
-(typ_1p20V_25C, 1.2 V). In run r17 the block draws 66.53 mW. The clock tree
-takes 19.53 mW of it and the flops 37.20 mW, of which 36.44 mW is the flops'
-internal power. A flop that holds its value still takes internal energy at
-every clock edge, so power is recovered by removing the edges at which a group
-of flops loads nothing.
+(typ_1p20V_25C, 1.2 V). In run r17 (release 1.1) the block drew 66.53 mW:
+the clock tree 19.53 mW and the flops 37.20 mW, of which 36.44 mW was the
+flops' internal power. A flop that holds its value still takes internal
+energy at every clock edge, so power is recovered by removing the edges at
+which a group of flops loads nothing. In run r19 (release 1.2), with the five
+clock gates below and the tree without dummy loads, the block draws
+40.96 mW: the clock tree 10.79 mW and the flops 20.45 mW.
+
+Note that the workload run spends 76% of its cycles on configuration before
+the samples stream (Register activity), and the filter bank, the FFT and
+the FIR's sums are gated off while no samples stream. Under continuous
+streaming those gates are open and the saving is smaller: on the streaming
+shares, run r17's table put the saving of gating every group above
+break-even at 10.5 mW, before the gates' enables and wiring.
 
 The split by part and by unit comes from sign-off's per-instance power of
-run r17 (``make power-split RUN=r17``). Flops, macros and the clock gate keep
+run r19 (``make power-split RUN=r19``). Flops, macros and the clock gate keep
 their hierarchy in the flat instance names. Every other cell is counted with
 the unit that most of the nearest flops, macros or output ports on its outputs
 belong to, found by walking back through the nets of the final DEF. The split
@@ -579,7 +588,7 @@ Register activity
 ~~~~~~~~~~~~~~~~~
 
 The table below shows where the clock edges go. You make it with
-``make activity-table RUN=r17``. The RTL and the testbench are simulated with
+``make activity-table RUN=r19``. The RTL and the testbench are simulated with
 Verilator in the bench's workload run (full-scale noise, all tones on, a tap
 reload while the samples stream), with the kit's Verilog models for the SRAM
 macros and the clock gate. Yosys lists the register bits of the RTL, and a
@@ -591,7 +600,10 @@ the samples stream, after the configuration. Only the streaming shares enter
 the verdicts, because continuous streaming is the block's normal operation.
 The shares come from the RTL simulation that the table's header names (the
 workload run at seed 1), not from a flow run. The energies come from the
-final netlist and the power split of run r17.
+final netlist and the power split of run r19. The gating plan was made on the
+same table from run r17's netlist and power split, before the gates
+existed (commit 568b7e3 holds it); the table here is that of the gated
+block.
 
 The break-even compares the energy of the edges that a gate would remove
 with the gate's own energy, both from the typical Liberty at 0.1 ns clock
@@ -599,9 +611,11 @@ slew. An edge at a flop that holds its value costs 0.0211 pJ at the clock pin
 (run r17's mix of sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2). The clk leaf buffers
 of run r17 draw 17.10 mW for 6,317 flops, which is another 0.0197 pJ per flop
 and cycle, so an idle flop could save 0.0408 pJ a cycle. One sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops)
-costs 0.0290 pJ a cycle. A gate for 32 flops therefore pays for itself once
+costs 0.0290 pJ a cycle. A gate for 32 flops therefore paid for itself once
 the flops hold their value in more than 0.0290 / (32 x 0.0408) = 2.2% of the
-cycles.
+cycles. In run r19 the tree below the taps draws 9.16 mW for 1,479 buffers,
+0.0105 pJ per flop and cycle, so the break-even is 0.0290 / (32 x 0.0316) =
+2.9%.
 
 Note the following when you read the verdicts:
 
@@ -614,10 +628,66 @@ Note the following when you read the verdicts:
   the ``u_tone`` groups behind it see every edge while the samples stream. Their
   savings are counted against that open share.
 * The groups in the tck domain are costed at 20 MHz.
-* The RTL holds 6,548 register bits, while synthesis keeps 6,317 flops in run
-  r17. The groups are counted in RTL bits.
+* The RTL holds 6,552 register bits, while synthesis keeps 6,314 flops in run
+  r19. The groups are counted in RTL bits.
 
 .. include:: register_activity.rst
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``chnl_clock_gate`` (``sg13g2_slgcp_1``), and ``test_mode``
+opens each of them, as it did the tone engine's. Each enable is the group's
+existing load condition, described with its unit. The open shares are those
+of the table above (workload run, seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Group
+     - Enable
+     - Flops (run r19)
+     - Open, run / streaming
+   * - ``u_tone.u_clock_gate``
+     - tone engine datapath (release 1.1's gate)
+     - a tone on, words in the pipeline, a write waiting, BIST (Tone engine)
+     - 1,584
+     - 99.3% / 100.0%
+   * - ``u_tone.u_fir.u_clock_gate``
+     - FIR coefficient bank and partial sums
+     - the tone gate's enable and a product in the last lane stage or a
+       coefficient load
+     - 688
+     - 19.9% / 83.9%
+   * - ``u_stream_gate``
+     - filter bank pipeline and the whole FFT
+     - ``running``: from the cycle after sample 0 (Filter bank)
+     - 2,380
+     - 23.7% / 99.9%
+   * - ``u_cfg.u_clock_gate``
+     - parser item registers and tap write pipeline
+     - a word accepted, or a tap write or swap in the pipeline
+       (Configuration timing)
+     - 472
+     - 11.6% / 27.1%
+   * - ``u_mbist.u_clock_gate``
+     - MBIST march, bus, results and the ten collars
+     - the synchronized run request, and 15 cycles after it and after reset
+       (Memory BIST)
+     - 457
+     - 0.5% / 0.0%
+
+Where each gate stands in the tree and how the balance treats it is in
+Clock tree (Clock gates). Equivalence, the RTL match and sign-off's setup
+and hold checks at each gate's enable pin judge every gate (run r19:
+equiv, rtl and slack pass).
+
+The table above still finds 32 groups above break-even, for about 4.2 mW
+on the streaming shares, most of it behind the open tone gate (the mixers
+0.90 mW, the NCO 0.61 mW, the FIR coefficient bank 0.45 mW) and in the
+memories' read-data capture registers on the free-running clock. They are
+not gated in release 1.2.
 
 Clock tree
 ----------
@@ -696,7 +766,7 @@ Clock gates
 
       * - Gate
         - Group
-        - Taps (run r18)
+        - Taps (run r19)
       * - ``u_tone.u_clock_gate``
         - tone engine datapath and its three memories
         - 9
@@ -705,7 +775,7 @@ Clock gates
         - 5
       * - ``u_cfg.u_clock_gate``
         - configuration item registers and tap write pipeline
-        - 8
+        - 7
       * - ``u_mbist.u_clock_gate``
         - MBIST controller and the ten collars
         - 6
@@ -714,17 +784,49 @@ Clock gates
         - 13
 
    A gated group whose registers placement has spread gets a tap in every
-   region that holds some of them, and in run r18 six gated taps serve 1 to
-   8 registers. They toggle only while their gate is open.
+   region that holds some of them, and in run r19 two gated taps serve 8
+   registers or fewer (5 and 8). They toggle only while their gate is open.
+   The enable of each gate comes from registers on the free-running clock
+   and is timed to the gate's clock pin, which the clock reaches at about
+   0.7 to 1.0 ns at the slow corner, against 2.5 to 3.5 ns at the
+   registers (run r19). The gate cell's own setup and hold checks at its
+   enable pin time the enable against that earlier clock in every sign-off
+   mode and corner.
 
 Tree below the taps
    The tree builder builds each tap's tree with clusters of at most 8 sinks
-   (the library's fanout limit) within 50 um, buffers 100 um apart, an
+   (the library's fanout limit) within 100 um, buffers 100 um apart, an
    sg13g2_buf_8 at its root and sg13g2_buf_4 at its leaves (``CTS_ARGS`` in
    ``flow/config.mk``). After the tree is built, ``flow/clock_size.tcl`` sizes
    every level below every tap as one, to the smallest buffer at which every
    driver of that level meets 80% of the target, so that a level keeps one
    delay and the tree builder's balance holds.
+
+Leaves and dummy loads
+   The tree builder can add dummy loads: after it has built a tap's tree, it
+   hangs extra buffer inputs on the leaf nets that drive fewer sinks than
+   the fullest leaf of that tree, so that every leaf sees about the same
+   load and delay. Run r17 had 547 of them, 1.19 mW in its power split. They
+   balanced leaves of one tap against each other, by the difference in delay
+   between a full and a partly loaded leaf buffer, while the paths that set
+   the margins run between taps, whose arrivals the padding balances on the measured mean of each tap's
+   sinks (Balance). The flow now builds the tree with
+   ``-dont_use_dummy_load``; run r19 has none, and its clk skew at the slow
+   corner is 0.955 ns against run r17's 1.077 ns, with setup and hold met.
+
+   The leaf level is held to the library's fanout limit of 8. A tap's tree
+   is an H-tree that halves its group of sinks until a group has 8 or fewer,
+   so a group of 9 to 16 sinks ends as two leaves of 4 to 8, and the leaves
+   drive about six sinks on average: run r19's clk leaves drive
+   1:9 2:26 3:26 4:230 5:204 6:153 7:50 8:363 (sinks:drivers), 1,061
+   drivers for 6,251 sinks (run r17: 1,087 for 6,254). Full leaves would
+   need 782. The tree builder clusters sinks into groups of 8 only on taps
+   with more than about 200 sinks, and there clusters may now span 100 um
+   instead of 50 um. Fewer, fuller leaves
+   would save at most about 280 tree buffers, about 1.7 mW at run r19's mean
+   power of a tree buffer below the taps (9.16 mW for 1,479), and would need
+   a clustering of every tap's sinks before the H-tree, which the tree builder does not offer below its
+   size threshold.
 
 Fanout split
    On a tap with few registers the tree builder builds no clusters, and its
@@ -1004,6 +1106,95 @@ must stay below 70% of half the technology LEF's DC limit, which is 0.154 mA
 for a 0.44 um rail. The macros are left out, because their supply pins are on
 Metal4. Note that current which the grid drives along a rail from one stack to
 the next, when the two stand at different potentials, is not counted.
+
+Timing estimates
+----------------
+
+Placement, the tree stage and global route judge timing on estimated wires,
+and sign-off on the routed layout extracted with the kit's OpenRCX rules.
+The estimate has to read what sign-off will read, or the repairs buffer paths
+that are not there (which costs power and area) and ideas can't be judged
+before detailed routing. With the platform's layer RC (its ``setRC.tcl``),
+the worst setup endpoints at global route read 0.47 ns worse than sign-off
+(run r18, table below; run r17 stopped its repair at global route at
+-0.117 ns on ``u_pfb.part_low_re[81]``, which sign-off read at more than
++0.45 ns).
+
+The paths show the cause. Both sessions read the same constraints, with the
+same 5% OCV derates and clock reconvergence pessimism removal, on a built
+clock tree, so the OCV and the reconvergence credit differ only through the
+delays they act on (on the FFT path below, 0.149 ns of credit at global route
+and 0.137 ns at sign-off). The difference is in the wires:
+
+* Resistance. The platform gives Metal1 8.55, Metal2 2.54, Metal3 1.54,
+  Metal4 0.63 and Metal5 0.68 ohm/um. The extraction rules give 0.69 ohm/um
+  on Metal1 and 0.44 ohm/um on Metal2 to Metal5 at minimum width, so the
+  estimate had 5.8 times the resistance on Metal2 and 3.5 times on Metal3,
+  where most signal wire runs.
+* Vias. The platform gives each cut 2 ohm; the kit's technology LEF, which
+  sign-off's extraction reads, gives 20 ohm on Via1 to Via4.
+* Capacitance. A fit of each routed signal net's extracted capacitance to
+  its length on each layer (``scripts/layer_cap_fit.py`` on run r18's routed
+  layout before repair, 23,153 nets of 20 um or more, slow corner) gives
+  0.172, 0.188, 0.170 and 0.168 fF/um on Metal2 to Metal5. The platform's
+  values are within 3% on Metal2 to Metal4 and half the fit on Metal5.
+* Layer assignment. Before global route every net is estimated with one
+  wire RC, which the platform set apart from its layer values; global route
+  estimates each net on the layers of its routing guides.
+
+``flow/layer_rc.tcl`` now sets the rules' resistance, the LEF's cut
+resistance and the fitted capacitance on every layer, the slow corner's
+capacitance times 1.12 as in sign-off and the fast corner's times 0.88, and
+estimates signal wires before global route on Metal2 and Metal3 and clock
+wires on the trunk's Metal4 and Metal5. The flow, the post-route repair's
+estimate of the nets it changes, and the project's timing scripts all read it
+(``LAYER_PARASITICS_FILE``). The estimate has no via capacitance (about 5%
+of a net's capacitance), so the fit has no via term and the layer values
+carry the vias' share on average, with a median error of 12% on a net. The
+fit is made against routed lengths; what global route's estimate adds to a
+net's length is below.
+
+The plan asks +0.15 ns of setup at global route before detailed routing, so
+the repair after global route aims at +0.15 ns (``flow/global_route.tcl``);
+the tree stage repairs to zero.
+
+``make setup-correlation RUN=name`` tables the 100 worst setup endpoints of
+functional mode at the slow corner at global route against sign-off's
+parasitics of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layer RC
+     - Worst setup at global route
+     - Sign-off minus global route, mean (range)
+   * - r18
+     - platform
+     - -0.017 ns
+     - +0.468 ns (+0.103 to +0.773)
+   * - r19
+     - ``flow/layer_rc.tcl``
+     - +0.124 ns
+     - +0.413 ns (-0.063 to +0.831)
+
+With the layer RC corrected, the worst endpoint correlates: run r19 read
++0.127 ns at global route and +0.172 ns after detailed routing, before the
+repair. The 100 worst endpoints still read 0.41 ns worse at global route on
+average, and the cause lies in how global route estimates a net, not in the
+layer values. On the FFT path to
+``u_fft.g_stage[1].g_twiddle.u_twiddle.out_im[11]`` the same cells take
+6.35 ns of data delay at global route and 5.70 ns at sign-off, each net's
+load reads 15 to 30% heavier, and the launch clock arrives 0.36 ns later.
+Over run r19's signal nets, those that global route estimates at 5 to 20 um
+extract at 0.46 of their estimated capacitance (median of 22,881 nets),
+those over 300 um at 0.97, and a fit with a constant per net gives -1.4 fF a
+net: the estimate adds a nearly fixed excess to every net, which weighs most
+on the short nets of the datapath and the clock tree. A per-layer value
+can't remove it, and lowering the layer values to match the short nets
+would make the long nets optimistic. The criterion of +0.15 ns at global
+route is therefore not yet a measure of sign-off's margin, and the tables
+stay open (see the README).
 
 Post-route repair
 -----------------

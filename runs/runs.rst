@@ -144,6 +144,24 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 929,546 cells, 595,446 macros
+   * - :doc:`r19_clock_gates_layer_rc_release` (run r18)
+     - f310948
+     - GDS, repair, whole sign-off, views and own checks; check_views and check_trunk fail
+     - +0.187 (sign-off, slow)
+     - 0
+     - +0.039 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 930,087 cells, 595,446 macros
+   * - :doc:`r19_clock_gates_layer_rc_release`
+     - ff20a02
+     - release run: GDS, repair, whole sign-off, views and own checks; check_views and check_trunk fail
+     - +0.171 (sign-off, slow)
+     - 0
+     - +0.023 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 927,979 cells, 595,446 macros
 
 RTL freeze
 ----------
@@ -153,3 +171,7 @@ changed rtl/ and the RTL that runs r08 to r10 were built from. Run r10 called
 for no RTL change: its misses are in the layout. From here on an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
+
+Commit da7cd05 changed rtl/ after the freeze, for the clock gates of release
+1.2. Its reason, named in its message, is run r17's register activity table
+(``make activity-table``), which found the gated groups idle in most cycles.
