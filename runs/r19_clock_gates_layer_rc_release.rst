@@ -207,9 +207,49 @@ check_trunk
 Release bars
 ------------
 
-Then ``signoff run signoff/chnl.toml -j 8 -D variant=base_eco --release
---out build/signoff_release`` on the same build; its lines are in the
-README's release section.
+Then ``signoff run signoff/chnl.toml --release -j 8 -D variant=base_eco
+--out build/signoff_release`` on the same build, in the order the checks
+ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 57 s
+    PASS  antenna      1 of 1 items passed, 65 s
+    PASS  placement    3 of 3 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 86 s
+    PASS  bench        16 of 16 items passed, 123 s
+    PASS  parasitics   3 of 3 items passed, 144 s
+    PASS  electrical   28 of 28 items passed, 147 s
+    PASS  corners      15 of 15 items passed, 162 s
+    PASS  slack        63 of 63 items passed, 162 s
+    PASS  crossings    8 of 8 items passed, 164 s
+    PASS  coverage     3 of 3 items passed, 190 s
+    PASS  clocks       24 of 24 items passed, 256 s
+    PASS  exceptions   3 of 3 items passed, 256 s
+    PASS  constrained  26 of 26 items passed, 256 s
+    PASS  sdc          30 of 30 items passed, 258 s
+    PASS  macros       15 of 15 items passed, 284 s
+    PASS  routing      6 of 6 items passed, 311 s
+    PASS  power        4 of 4 items passed, 370 s
+    PASS  gatesim      24 of 24 items passed, 398 s
+    PASS  rtl          6 of 6 items passed, 401 s
+    PASS  ir           2 of 2 items passed, 475 s
+    PASS  mutants      2 of 2 items passed, 552 s
+    PASS  drc          3 of 3 items passed, 560 s
+    PASS  lvs          12 of 12 items passed, 592 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars passed. The record check compared the figures with
+runs/signoff.csv as the first call had written it in the clone, which is the
+file committed with this record.
 
 Power
 -----

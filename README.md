@@ -10,64 +10,97 @@ hooks.
 
 ![Routed block](runs/routed.png)
 
-The routed and repaired block (run r17): the west macro group (history and
-taps) and the east group (bin buffer and tone engine) stand as turned strips
-flush with the north edge, with the logic between and below them. Buses cross
-the macros on Metal5 (red).
+The routed block of run r19 (the flow's final stage, before the post-route
+repair changed 227 nets): the west macro group (history and taps) and the
+east group (bin buffer and tone engine) stand as turned strips flush with the
+north edge, with the logic between and below them. Buses cross the macros on
+Metal5 (red).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4cbd041, built by run r17
-(runs/r17_shared_pads_repair_rounds_release.rst). `make signoff
-SIGNOFF_ARGS=--record` rebuilt the block from a clean clone of that commit
-with an empty build folder and the lock beside it, synthesis to GDS, the
-repair, the whole sign-off, the views and every own check, in one call. It
-ended `SIGNOFF PASS chnl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed. Release 1.1 is signed off.
-Then `signoff run signoff/chnl.toml --release` on the same build ended `SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`. CI passed on a clean clone of 4cbd041 in 639 s; later
-commits change only the documents and runs/.
+Release 1.2 is commit ff20a02, built by run r19
+(runs/r19_clock_gates_layer_rc_release.rst). It recovers power at the same
+function, cycle timing and margins: 40.96 mW a channel on the workload,
+against 66.53 mW in release 1.1 (38% less; the aim was at most 53 mW). Four
+clock gates joined the tone engine's, chosen from the register activity
+table of the workload run (specification, Power), the clock tree builds no
+dummy loads, and the flow's wire estimates take the kit's extraction rules.
 
-An earlier build of release 1.1 (commit b67b98c, run r15) signed off with
-+0.076 ns of setup, one clock pin over the tree's slew target and one trunk
-wire on Metal3. Release 1.0 was commit 4dbf7a3 (run r12), not signed off.
+`make signoff SIGNOFF_ARGS=--record` rebuilt the block from a clean clone of
+that commit with an empty build folder and the lock beside it, synthesis to
+GDS, the repair, the whole sign-off, the views and every own check, in one
+call. Sign-off ended `SIGNOFF PASS chnl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+Two of the project's own checks failed in that call, so `make signoff`
+ended with a failure: the views check at one port (rst_n, 58 ps against
+50 ps) and the clock trunk's layer rule on five nets (see What is open).
+Then `signoff run signoff/chnl.toml --release` on the same build ended
+`SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`:
+the release bars pass, and the record check found the figures equal to
+runs/signoff.csv as the first call wrote it. Release 1.2 is signed off by
+the sign-off command; with the two own checks failing, it is not complete
+by the project's own bar (What is open).
+
+Run r18 (commit f310948, the same RTL and tree without the layer RC) also
+ended SIGNOFF PASS, at 41.06 mW, and failed the same two own checks on
+other ports and nets. Release 1.1 was commit 4cbd041 (run r17), signed off
+with every own check passing.
 
 ## Targets and results
 
+Figures from run r19 unless the row names another run.
+
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r17 |
-| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70 (63 to 70 by word position), equal before and after every reset | bench, r17 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 96.7% (control 100%) | r17 |
-| Equivalence, RTL match, crossings, structure | pass | pass | r17 |
-| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,295 by sign-off's count (buffers and ties aside), 61,721 placed | r01, r17 |
-| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003), 51.94% at the floorplan | r17, goals |
-| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.177 ns (func and mbist; shift +2.60 ns); run r15 +0.076 ns | r17 |
-| Hold after routing, every mode and corner | met | +0.040 ns at fast, +0.172 ns at slow | r17 |
-| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 3.07 ns (slow) and 1.28 ns (fast) at the port registers; port skew 0.12 ns (func), 0.23 ns (shift) | r17 |
-| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.143 ns (`clkbuf_1_1_1_clk_tap_gated_1_channel_5_regs/A`), 0.060 ns at fast | r17, `make clock-tree` |
-| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass, largest clock fanout 8 | r17 |
-| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r17 |
-| Workload power | | 66.5 mW, 19.5 mW of it in the clock tree (run r12: 96.7 and 49.4 mW; doc/integration.rst, Power) | r17 |
-| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 0.78% on VDD, 0.84% on VSS (0.97% and 1.05% at 1.25 times) | r17 |
-| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | pass, worst 0.560 (TopVia1); Metal1 rails left to the rail check, because the IR solver's Metal1 currents do not balance (signoff/pending) | r17, em_check |
-| Metal1 rails | the same limit, from the cells' power | pass, worst 0.417 on a rail end beside the bin buffer's channel (run r12: 1.022) | r17, rail_check |
-| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r17, own scripts |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | pass: every trunk net on the rule, wires on Metal4 and Metal5 apart from pin access | r17, check_trunk |
-| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | 128 ports within 50 ps at both corners | r17, `make views` |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r19 |
+| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70, equal before and after every reset | bench, r19 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 96.9% branches, mutants 93.3% (control 95.0%; two new survivors listed in doc/test_plan.rst) | r19 |
+| Equivalence, RTL match, crossings, structure | pass | pass | r19 |
+| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,342 by sign-off's count (buffers and ties aside), 61,208 placed | r01, r19 |
+| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003), 52.05% at the floorplan | r19, goals |
+| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.171 ns (func and mbist; shift +2.245 ns) | r19 |
+| Hold after routing, every mode and corner | met | +0.023 ns at fast, +0.124 ns at slow | r19 |
+| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 3.12 ns (slow) and 1.31 ns (fast) at the port registers; port skew 0.23 ns | r19 |
+| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.134 ns (`clk_trunk_gated_2_central_buf/A`), 0.060 ns at fast | r19, `make clock-tree` |
+| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass | r19 |
+| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r19 |
+| Workload power | at most 53 mW (20% below release 1.1) | 40.96 mW, 10.79 mW of it in the clock tree and 20.45 mW in the flops (run r17: 66.53, 19.53 and 37.20 mW) | r19 |
+| Static IR drop per rail | under 1.6% (2% at 1.25 times the peak) | 0.58% on VDD, 0.61% on VSS (0.72% and 0.76% at 1.25 times) | r19 |
+| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the current | pass, worst 0.370 (a Metal4 macro pin); Metal1 rails left to the rail check (signoff/pending) | r19, em_check |
+| Metal1 rails | the same limit, from the cells' power | pass, worst 0.538 | r19, rail_check |
+| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r19, own scripts |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | **fail**: every trunk net on the rule, but five nets keep 0.4 to 12.6 um of Metal2 or Metal3 away from their pins (run r18: two nets; run r17: pass) | r19, check_trunk |
+| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | **fail** at slow: 127 of 128 ports within 50 ps, rst_n at 58 ps (setup) and 52 ps (hold); 128 of 128 at fast (run r18: bsr_capture, bsr_mode, bsr_shift at 73 ps; run r17: pass) | r19, `make views` |
+| Setup at global route against sign-off | +0.15 ns at global route, estimates that correlate | +0.124 ns at global route, +0.171 ns at sign-off; the 100 worst endpoints read 0.41 ns worse at global route on average (run r18: 0.47 ns) | r19, `make setup-correlation` |
 
 ## What is open
 
+* Clock trunk rule (check_trunk) fails on five trunk and tap nets of run
+  r19 with short Metal2 and Metal3 wires after the trunk route's three
+  passes; one of them, at the west group's first channel, has the same
+  11.5 um Metal3 wire in runs r18 and r19. The gated trunks of this release
+  tripled the trunk's nets (121 to 315 drivers). Cause not found yet.
+* Views check (check_views) fails at `rst_n` at the slow corner: the model
+  reads 58 ps less setup slack and 52 ps more hold slack than the block,
+  against the check's 50 ps. Cause not found yet; the integration guide asks
+  for the extra hold margin at that port.
+* Global-route estimates: the layer RC is corrected (the platform's set had
+  5.8 times the rules' resistance on Metal2, a tenth of the cut resistance
+  and half of Metal5's capacitance), and the worst endpoint now correlates,
+  but global route's estimate adds a nearly fixed excess of about 1.4 fF to
+  every net, so the 100 worst endpoints still read 0.41 ns worse than at
+  sign-off (specification, Timing estimates; runs/r19_setup_correlation.rst).
+  The repair after global route aims at +0.15 ns and reached +0.127 ns.
+* 32 register groups stay above the clock-gating break-even on the gated
+  block's activity table, for about 4.2 mW under streaming, most of it
+  behind the open tone gate (specification, Power, Clock gates).
+* Two mutants of the new gates survive the locked bench (stream gate enable
+  stuck at 1; the tap pipeline's swap flag never reset), listed in
+  doc/test_plan.rst.
 * Current density on Metal1 rests on the rail check, since the IR solver's
   Metal1 currents do not balance at their nodes (tool row in
-  [signoff/pending](signoff/pending)). It was tried again on run r17's
-  currents: 3 Metal1 items are over on the solver's currents, all on chains
-  that end at a node where the current does not balance.
-  The row's key is the project's own, so the release bars do not read it.
-* The plan's setup criterion before detailed routing: the tree and its
-  padding were to be judged at +0.15 ns of setup at the tree stage and at
-  global route. Run r17 had +0.054 ns after the tree's repair (placement
-  estimate) and -0.12 ns after global route's repair, at
-  `u_pfb.part_low_re[81]`, whose slack at sign-off is above +0.45 ns; the
-  margin is met only after routing and the repair (+0.177 ns at sign-off).
+  [signoff/pending](signoff/pending)). Tried again on run r19's currents: no
+  Metal1 item is over on the solver's currents. The row's key is the
+  project's own, so the release bars do not read it.
 
 RTL freeze is declared: the RTL is frozen as it stands at commit b7a3904
 (runs/, RTL freeze). After freeze an RTL change needs a reason from a report,
@@ -137,11 +170,16 @@ views and what they leave out are described in
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` run the
 flow's stages; `make paths` reports the SRAM reads, converter inputs and tone
-outputs by name. `make integration-figures RUN=r17` renews the generated
+outputs by name. `make integration-figures RUN=r19` renews the generated
 tables of the integration guide (doc/integration.rst) and the IR drop picture
 from the final database and sign-off's outputs of the named run; its parts
 are `make pin-table`, `ir-map`, `power-split`, `clock-latency` and
-`scan-table`. `make activity-table RUN=r17` simulates the workload run with
+`scan-table`. `make activity-table RUN=r19` simulates the workload run with
 Verilator and writes the register activity and clock-gating break-even
 table (doc/register_activity.rst) from the final netlist and power split of
 the named run. The specification's Power section explains both tables.
+`make setup-correlation RUN=r19` times the 100 worst setup endpoints of
+functional mode at global route, with the flow's layer RC on the routing
+guides, against sign-off's parasitics of the final layout, and writes
+runs/RUN_setup_correlation.rst (`CORR_RC` names another layer RC file for a
+run built with it).
