@@ -446,8 +446,10 @@ Note the following limits of the models:
   had a 1.04 ns slew on its ``test_mode`` input).
 * In run r19 the model's setup value at ``rst_n`` is 58 ps more pessimistic
   and its hold value 52 ps less pessimistic than the block at the slow
-  corner, over the check's 50 ps (Checks). The cause is not yet known, so
-  allow 52 ps more hold margin at ``rst_n``.
+  corner, over the check's 50 ps (Checks). Its input buffer stands 1.3 mm
+  from the port, so the port net carries 238 fF of wire, which the model
+  lumps into its pin capacitance and its single recovery and removal
+  values. Allow 52 ps more hold margin at ``rst_n``.
 * Only the functional mode is modelled. Scan shift and memory BIST are
   timed on the block with ``chnl_top_shift.sdc`` and ``chnl_top_mbist.sdc``.
 * ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the

@@ -185,7 +185,15 @@ check_views at slow_1p08V_125C
    model keeps one clock-to-output table from the latest path, and the
    output buffer's delay there follows the slowest input slew of the gate in
    front of it, which came from the ``test_mode`` net at 1.04 ns (0.53 ns in
-   this run). The cause at ``rst_n`` was not found in this session.
+   this run). At ``rst_n`` the check's paths are the recovery and removal
+   checks at the reset synchronizer ``u_clk_reset``. Placement left the
+   port's input buffer (``input2432``) at (1306.1, 740.9) um, beside the
+   synchronizer, 1.3 mm from the port on the west edge, so the port net
+   carries 238 fF of wire. The block times the driving cell into that
+   extracted net (0.337 ns at the slow corner); the model lumps it into the
+   pin's capacitance (0.290 ns) and into one recovery and one removal value
+   measured at one input slew. In run r18 a buffer stood 425 um from the
+   port. The flow does not hold input buffers at their ports.
 
 check_trunk
    ::

@@ -81,8 +81,13 @@ Figures from run r19 unless the row names another run.
   tripled the trunk's nets (121 to 315 drivers). Cause not found yet.
 * Views check (check_views) fails at `rst_n` at the slow corner: the model
   reads 58 ps less setup slack and 52 ps more hold slack than the block,
-  against the check's 50 ps. Cause not found yet; the integration guide asks
-  for the extra hold margin at that port.
+  against the check's 50 ps. Placement left `rst_n`'s input buffer 1.3 mm
+  from the port, beside the reset synchronizers it drives, so the port net
+  carries 238 fF of wire; the model lumps that wire into its pin
+  capacitance and its single recovery and removal values, and reads the
+  driver 47 ps faster than the block's extracted net. The flow does not yet
+  hold input buffers at their ports. The integration guide asks for the
+  extra hold margin at that port.
 * Global-route estimates: the layer RC is corrected (the platform's set had
   5.8 times the rules' resistance on Metal2, a tenth of the cut resistance
   and half of Metal5's capacitance), and the worst endpoint now correlates,
