@@ -20,7 +20,8 @@ Metal5 (red).
 
 Release 1.2 is commit ff20a02, built by run r19
 (runs/r19_clock_gates_layer_rc_release.rst). It recovers power at the same
-function, cycle timing and margins: 40.96 mW a channel on the workload,
+function and cycle timing, with the margins the plan asks (setup +0.171 ns
+at the slow corner, hold +0.023 ns at the fast one): 40.96 mW a channel on the workload,
 against 66.53 mW in release 1.1 (38% less; the aim was at most 53 mW). Four
 clock gates joined the tone engine's, chosen from the register activity
 table of the workload run (specification, Power), the clock tree builds no
