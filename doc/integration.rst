@@ -392,7 +392,13 @@ The models are written without the SDC's driving cells, because
 ``write_timing_model`` would count a clock port's driver into every arc and
 your top adds its own driver in front of the block. Each input instead gets
 the slew that its driver (``sg13g2_buf_8`` on the clocks, ``sg13g2_buf_4``
-on data) gives on the full layout.
+on data) gives on the full layout. Your timer drives the model's pin as one
+lump of the pin's capacitance, so each load of a port's net gets the block's
+arrival there less that lumped driver's as the wire's delay, and the block's
+slew (``flow/port_slews.tcl``): on a long port net the arcs would otherwise
+read the wire from an ideal ramp at the pin, as at ``tck`` in run r21, whose
+buffer stands 660 um from its pin (13 ps more latency in every ``tck`` arc
+at the slow corner).
 
 The setup and hold values carry the block's own 5% OCV. ``write_timing_model``
 sets the SDC's derates aside while it measures, so the view script measures

@@ -17,7 +17,9 @@ read_spef $views/chnl_top_$corner.spef
 # write_timing_model counts a port's driving cell into every arc, and the top
 # adds its own driver in front of the model again. Its setup and hold values
 # are single numbers, so each port instead gets the slew that its driver
-# gives on the full layout (flow/port_slews.tcl). The port delays go too,
+# gives on the full layout, and each load of the port's net the block's
+# arrival less what the top's driver gives into the pin's capacitance, with
+# the block's slew (flow/port_slews.tcl). The port delays go too,
 # because the model does not use them, and removing them after
 # write_timing_model crashed the timer on their reference pins.
 set model_sdc $views/work/chnl_top_${corner}_model.sdc
