@@ -11,7 +11,7 @@ RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(F
 REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
-	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk check-port-buffers swap-proof stream-gate-proof eco views check-view-sdc check-views signoff clean \
+	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
 	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table \
 	setup-correlation
 
@@ -85,6 +85,10 @@ gate-proof:
 swap-proof:
 	sby -f -d build/swap_reset_proof scripts/swap_reset_proof.sby
 
+# Without its reset the tone schedule's lane frame changes no history read
+lane-frame-proof:
+	sby -f -d build/lane_frame_proof scripts/lane_frame_proof.sby
+
 # Before sample 0 the stream clock gate stays closed
 stream-gate-proof:
 	sby -f -d build/stream_gate_proof scripts/stream_gate_proof.sby
@@ -94,7 +98,7 @@ bench:
 
 # Every step runs even after a failure, and any failure fails the target
 ci:
-	$(MAKE) -k model gate-proof swap-proof stream-gate-proof bench check-setup check-floorplan paths early
+	$(MAKE) -k model gate-proof swap-proof stream-gate-proof lane-frame-proof bench check-setup check-floorplan paths early
 
 # Own checks on the final layout and netlist, by default the repaired one
 FINAL_VARIANT ?= $(ECO_VARIANT)

@@ -524,6 +524,13 @@ inside the design out of the testbench.
        word action, which the reset has cleared. The synchronizers release
        the datapath reset at least two clk edges after ``rst_n`` rises or the
        BIST hold falls, so the flag is clear before the parser leaves reset.
+   * - ``scripts/lane_frame_proof.sby`` (``make lane-frame-proof``, in CI),
+       with the bound property ``tb/chnl_lane_frame_props.sv``
+     - A copy of ``lane_frame`` in the tone schedule that has no reset and
+       starts from any value gives every enabled history read the same
+       address as the register
+     - The register is loaded before any history read is enabled again after
+       a reset, so its reset changes nothing that the block reads (mutant 31).
    * - ``scripts/stream_gate_proof.sby`` (``make stream-gate-proof``, in CI),
        with the bound property ``tb/chnl_stream_gate_props.sv``
      - With ``test_mode`` low, the enable at ``u_stream_gate`` is low from the
@@ -654,9 +661,32 @@ gates, ``signoff run --only mutants`` passes at 93.3% over all modules (28 of
 
 In release 1.2's run r21 the draw passes at 90.0% over all modules (27 of
 30) and 95% in control logic (19 of 20), with survivors 19, 26, 31 and 91.
-Mutant 31, ``u_tone.u_schedule.lane_frame`` never reset
-(``rtl/chnl_tone_schedule.sv``), was drawn in run r21 and in one trial
-run of the new bench checks, while another trial drew a different mutant
-31, which was caught. Why the draw differed is not known. Mutant 31 has no
-answer yet and stays a listed miss. The simulator starts the register at
-zero, its reset value, as it did for mutant 91.
+Mutant 31 removes the reset of ``u_tone.u_schedule.lane_frame``
+(``rtl/chnl_tone_schedule.sv``). The register feeds only the history read
+address, and it is loaded with ``frame + 1`` at the arm slot ahead of every
+odd frame, before any history read can be enabled again after a reset,
+because ``lane_run``, ``recent_mask``, ``lane_on`` and ``lane_age`` are all
+reset. The ``rst`` run resets the block while ``lane_frame`` holds 1, 3, 5
+or 7, and a bench copy with the mutant gave the same history reads and tone
+words cycle by cycle in all twelve runs, so no check at the ports can catch
+it. ``make lane-frame-proof`` (``scripts/lane_frame_proof.sby``, with the
+bound property ``tb/chnl_lane_frame_props.sv``, in CI) proves it instead: a
+copy of the register without a reset, starting from any value, gives every
+enabled history read the same address as the register itself, with every
+input of the schedule free (abc pdr, under a second). Without the read
+enable in the property, the proof fails at step 0. Sign-off's own
+equivalence attempt on mutant 31 stops at its time limit, so it still counts
+as a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+     - Now
+   * - 31
+     - The reset of ``u_tone.u_schedule.lane_frame`` removed
+     - Redundant: ``make lane-frame-proof`` proves every enabled history read
+       address equal to that of a copy without the reset
+     - survives, proved redundant
