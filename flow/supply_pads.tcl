@@ -173,6 +173,125 @@ foreach pad $pads {
   puts "Supply pad $net_name $edge: removed $removed via shapes"
 }
 
+# Widen the edge rows of Metal5 at each tap
+# TopMetal1 runs north to south only, so a pad's current reaches the other
+# straps of its rail on the Metal5 rows next to the pad, which ran over their
+# current limit at the peak workload. Within reach of each tap, each row of
+# the edge band is widened by 1.02 um toward the rail of its own net. The
+# other rail's via stacks stand on the far side, and the next row keeps
+# 0.24 um or is of the same net. Taps over the macros draw little current
+# and keep their rows.
+set row_growth [expr {round(1.02 * $dbu)}]
+set tap_reach [expr {round(45.0 * $dbu)}]
+set edge_band [expr {round(50.0 * $dbu)}]
+set core [$block getCoreArea]
+set metal1 [$tech findLayer Metal1]
+set rail_nets [dict create]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal1} continue
+      dict set rail_nets [expr {([$box yMin] + [$box yMax]) / 2}] $net_name
+    }
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+foreach {first second} $pads {
+  set zone_x1 [expr {min([lindex $first 2], [lindex $second 2]) - $half_strap - $tap_reach}]
+  set zone_x2 [expr {max([lindex $first 2], [lindex $second 2]) + $half_strap + $tap_reach}]
+  set edge [lindex $first 1]
+  if {$edge eq "north"} {
+    set band_y1 [expr {[$core yMax] - $edge_band}]
+    set band_y2 [$core yMax]
+  } else {
+    set band_y1 [$core yMin]
+    set band_y2 [expr {[$core yMin] + $edge_band}]
+  }
+  set over_macro 0
+  foreach box $macro_boxes {
+    if {[$box xMax] > $zone_x1 && [$box xMin] < $zone_x2 && [$box yMax] > $band_y1 && [$box yMin] < $band_y2} {
+      set over_macro 1
+    }
+  }
+  if {$over_macro} {
+    puts "Supply pads: the $edge tap at [ord::dbu_to_microns [lindex $first 2]] um stands over a macro, rows kept"
+    continue
+  }
+
+  # Collect the rows of the band that reach into the zone
+  set half_row [expr {round(1.89 * $dbu)}]
+  set rows_at [dict create]
+  foreach net_name {VDD VSS} {
+    foreach strap_wire [[$block findNet $net_name] getSWires] {
+      foreach box [$strap_wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box getDX] < [$box getDY] || $y < $band_y1 || $y > $band_y2} continue
+        if {[$box xMax] <= $zone_x1 || [$box xMin] >= $zone_x2} continue
+        dict set rows_at $y [list $net_name $box]
+      }
+    }
+  }
+
+  # Grow each row toward its own rail
+  # Two rows of one net that share a rail become one plate across it.
+  set count 0
+  set merged {}
+  foreach y [lsort -integer [dict keys $rows_at]] {
+    if {$y in $merged} continue
+    lassign [dict get $rows_at $y] net_name box
+    if {[dict exists $rail_nets [expr {$y + $half_row}]] && [dict get $rail_nets [expr {$y + $half_row}]] eq $net_name} {
+      set side 1
+    } elseif {[dict exists $rail_nets [expr {$y - $half_row}]] && [dict get $rail_nets [expr {$y - $half_row}]] eq $net_name} {
+      set side -1
+    } else {
+      utl::error FLW 11 "Metal5 row of $net_name at [ord::dbu_to_microns $y] um has no rail of its net beside it"
+    }
+    set partner_y [expr {$y + 2 * $side * $half_row}]
+    set boxes [list $box]
+    if {[dict exists $rows_at $partner_y] && [lindex [dict get $rows_at $partner_y] 0] eq $net_name} {
+      lappend boxes [lindex [dict get $rows_at $partner_y] 1]
+      lappend merged $partner_y
+      set wy1 [expr {min([$box yMin], [[lindex $boxes 1] yMin])}]
+      set wy2 [expr {max([$box yMax], [[lindex $boxes 1] yMax])}]
+    } elseif {$side > 0} {
+      set wy1 [$box yMin]
+      set wy2 [expr {[$box yMax] + $row_growth}]
+    } else {
+      set wy1 [expr {[$box yMin] - $row_growth}]
+      set wy2 [$box yMax]
+    }
+
+    # Split each row into its narrow ends and one wide piece
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
+    set x1 $zone_x1
+    set x2 $zone_x2
+    foreach row $boxes {
+      set x1 [expr {max($x1, [$row xMin])}]
+      set x2 [expr {min($x2, [$row xMax])}]
+    }
+    foreach row $boxes {
+      lassign [list [$row xMin] [$row yMin] [$row xMax] [$row yMax]] bx1 by1 bx2 by2
+      odb::dbSBox_destroy $row
+      if {$x1 > $bx1} {
+        odb::dbSBox_create $wire $metal5 $bx1 $by1 $x1 $by2 STRIPE
+      }
+      if {$x2 < $bx2} {
+        odb::dbSBox_create $wire $metal5 $x2 $by1 $bx2 $by2 STRIPE
+      }
+    }
+    odb::dbSBox_create $wire $metal5 $x1 $wy1 $x2 $wy2 STRIPE
+    incr count
+  }
+  puts "Supply pads: [dict size $rows_at] Metal5 rows in $count wide pieces at the $edge tap at [ord::dbu_to_microns [lindex $first 2]] um"
+}
+
 # Build the via from a strap to a pad, TopVia2 cuts over the whole pad
 set half_pad [expr {round($pad_width * $dbu) / 2}]
 set length [expr {round($pad_length * $dbu)}]

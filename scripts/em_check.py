@@ -25,6 +25,12 @@ VIA_SLACK = 0.5
 # current law, so the rail check judges the rails from the cells' own power.
 RAIL_LAYER = "Metal1"
 
+# Pads, and the layers that spread their current sideways
+PAD_LAYER = "TopMetal2"
+PAD_CUT = "TopVia2"
+SPREAD_LAYERS = ("Metal5", "TopVia1")
+PAD_REACH = 200.0
+
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
@@ -642,10 +648,11 @@ def check(options, say, finish):
     # Judge every segment and via
     worst, over, unmatched, counted = {}, [], defaultdict(list), defaultdict(int)
     left = {"count": defaultdict(int), "over": []}
+    kept = {"pad": [], "spread": []}
     for net, path in nets.items():
         with open(path, newline="") as stream:
             for row in csv.DictReader(stream):
-                judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted, left)
+                judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted, left, kept)
         print(f"em_check: {net} judged", flush=True)
 
     # Write the report
@@ -672,6 +679,8 @@ def check(options, say, finish):
             "on the solver's currents.")
     say()
 
+    pad_table(pins, kept, units, say)
+
     # Report conservation on the over items and on those left to the rail check
     failures = []
     if over or left["over"]:
@@ -694,6 +703,47 @@ def check(options, say, finish):
         return finish("FAIL")
     say(f"em_check: PASS, worst ratio {max((entry['ratio'] for entry in worst.values()), default=0.0):.3f}")
     return finish("PASS")
+
+
+# Give each pad its current and the worst spreading items near it
+# An item belongs to the nearest pad of its net within PAD_REACH um.
+def pad_table(pins, kept, units, say):
+    pads = []
+    for net in sorted(pins):
+        for layer, box in pins[net]:
+            if layer == PAD_LAYER:
+                pads.append({"net": net, "box": box, "current": 0.0,
+                             "worst": {name: None for name in SPREAD_LAYERS}})
+    if not pads:
+        raise CheckError(f"no supply pad on {PAD_LAYER}")
+    for net, first, second, current in kept["pad"]:
+        for pad in pads:
+            x0, y0, x1, y1 = pad["box"]
+            if pad["net"] == net and any(x0 <= node[1] <= x1 and y0 <= node[2] <= y1 for node in (first, second)):
+                pad["current"] += current
+                break
+    reach = PAD_REACH * units
+    for item in kept["spread"]:
+        node = item["nodes"][0]
+        near = [(distance(pad["box"], node), index) for index, pad in enumerate(pads) if pad["net"] == item["net"]]
+        gap, index = min(near)
+        if gap > reach:
+            continue
+        worst = pads[index]["worst"]
+        if worst[item["layer"]] is None or item["ratio"] > worst[item["layer"]]["ratio"]:
+            worst[item["layer"]] = item
+    say(f"Pads: current through {PAD_CUT} (1.25 times), and the worst {' and '.join(SPREAD_LAYERS)} items "
+        f"within {PAD_REACH:g} um")
+    say(f"{'Net':<5} {'Pad x (um)':>10} {'Pad y (um)':>10} {'Current mA':>10}  " +
+        "  ".join(f"{name + ' ratio':>13}  {'at (um)':<24}" for name in SPREAD_LAYERS))
+    for pad in sorted(pads, key=lambda pad: (pad["net"], pad["box"][1], pad["box"][0])):
+        x0, y0, x1, y1 = pad["box"]
+        text = f"{pad['net']:<5} {(x0 + x1) / 2 / units:>10.2f} {(y0 + y1) / 2 / units:>10.2f} {pad['current']:>10.2f}  "
+        for name in SPREAD_LAYERS:
+            item = pad["worst"][name]
+            text += f"{item['ratio']:>13.3f}  {item['place'].split(' to ')[0]:<24}  " if item else f"{'none':>13}  {'':<24}  "
+        say(text.rstrip())
+    say()
 
 
 # Tell the over-limit items whose current the solver's own output conserves
@@ -769,7 +819,7 @@ def conservation(folder, nets, over, cells, units, say, failures):
     say()
 
 
-def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted, left):
+def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted, left, kept):
     try:
         current = abs(float(row["Current"])) * 1e3 * POWER_SCALE
         first = (row["Node0 Layer"], round(float(row["Node0 X location"]) * units),
@@ -831,6 +881,8 @@ def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted
         limit = RULE_SHARE * rule["density"] * -min(found)[1]
         holder = "via"
     ratio = current / limit
+    if layer == PAD_CUT and kind == "via":
+        kept["pad"].append((net, first, second, current))
     place = (f"({first[1] / units:g}, {first[2] / units:g})" if kind == "via" else
              f"({first[1] / units:g}, {first[2] / units:g}) to ({second[1] / units:g}, {second[2] / units:g})")
     item = {"net": net, "layer": layer, "kind": kind, "on": holder, "current": current, "limit": limit,
@@ -840,6 +892,8 @@ def judge(row, net, layers, shapes, cuts, units, worst, over, unmatched, counted
         if ratio > 1.0:
             left["over"].append(item)
         return
+    if layer in SPREAD_LAYERS:
+        kept["spread"].append(item)
     if layer not in worst or ratio > worst[layer]["ratio"]:
         worst[layer] = item
     if ratio > 1.0:
