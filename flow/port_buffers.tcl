@@ -8,6 +8,7 @@
 namespace eval port_buffers {
   variable limit_um 40.0
   variable clock_master sg13g2_buf_8
+  variable search_um 60.0
 }
 
 # The buffer that buffer_ports put on a port's net, or the clock trunk's root
@@ -35,13 +36,17 @@ proc port_buffers::pin_center {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Distance in um from a pin's centre to the nearest point of its buffer
-proc port_buffers::distance {term inst} {
+# Distance in um from a pin's centre to the nearest point of a box
+proc port_buffers::gap {term x1 y1 x2 y2} {
   lassign [pin_center $term] x y
-  set box [$inst getBBox]
-  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
-  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+  set dy [expr {max($y1 - $y, 0, $y - $y2)}]
   expr {double($dx + $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc port_buffers::distance {term inst} {
+  set box [$inst getBBox]
+  gap $term [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 proc port_buffers::signal_ports {block} {
@@ -70,13 +75,88 @@ proc port_buffers::add {term master_name} {
   return $inst
 }
 
-# Move each buffer into the row nearest its pin, inside the core
+# Macros, hard blockages and fixed cells that a buffer must miss
+proc port_buffers::obstacles {block} {
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The free legal spot nearest a pin. In each row near the pin the first free
+# column either side of the pin is the row's nearest one.
+proc port_buffers::spot {term master boxes} {
+  variable search_um
+  set block [ord::get_db_block]
+  set reach [expr {round($search_um * [$block getDbUnitsPerMicron])}]
+  lassign [pin_center $term] pin_x pin_y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set near [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    expr {$x2 < $pin_x - $reach - $width || $x1 > $pin_x + $reach + $width ||
+          $y2 < $pin_y - $reach - $height || $y1 > $pin_y + $reach + $height ? [continue] : $box}
+  }]
+
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y + $height / 2 - $pin_y) > $reach || [$box xMax] - [$box xMin] < $width} continue
+    set site [[$row getSite] getWidth]
+    set first [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set first [expr {[$box xMin] + (($first - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      set found ""
+      foreach x [list [expr {$first - $step * $site}] [expr {$first + $step * $site}]] {
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set free 1
+        foreach other $near {
+          lassign $other x1 y1 x2 y2
+          if {$x < $x2 && $x + $width > $x1 && $row_y < $y2 && $row_y + $height > $y1} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $x
+          break
+        }
+      }
+      if {$found eq ""} continue
+      set gap [gap $term $found $row_y [expr {$found + $width}] [expr {$row_y + $height}]]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $found $row_y [$row getOrient]]
+      }
+      break
+    }
+  }
+  return $best
+}
+
+# Put each buffer on the free legal spot nearest its pin, inside the core,
+# and hold it FIRM and dont_touch until the tree is built. Detailed placement
+# had pulled three east-edge buffers past the limit, the tree builder moves
+# the driver of a clock net that is not fixed to the middle of its sinks, and
+# the clock sizing after the tree cut tck's buffer down to sg13g2_buf_2.
 proc port_buffers::place {{skip {clk}}} {
   variable clock_master
+  variable search_um
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set moved 0
+  set boxes [obstacles $block]
+  set held {}
   set farthest 0.0
+  set worst 0.0
   foreach term [signal_ports $block] {
     if {[$term getName] in $skip} continue
     set inst [buffer_of $term]
@@ -86,29 +166,54 @@ proc port_buffers::place {{skip {clk}}} {
     }
     if {$inst eq "" || [$inst isFixed]} continue
     set before [distance $term $inst]
-    lassign [pin_center $term] x y
-    set master [$inst getMaster]
-    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set best ""
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      set site [[$row getSite] getWidth]
-      set gap [expr {abs([$box yMin] - $y)}]
-      if {$best eq "" || $gap < [lindex $best 0]} {
-        set snapped [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-        set best [list $gap $snapped [$box yMin] [$row getOrient]]
-      }
+    set best [spot $term [$inst getMaster] $boxes]
+    if {$best eq ""} {
+      utl::error FLW 930 "port buffers: no free spot within $search_um um of [$term getName]"
     }
-    lassign $best gap row_x row_y orient
+    lassign $best gap x y orient
     $inst setOrient $orient
-    $inst setLocation $row_x $row_y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend held $inst
     set farthest [expr {max($farthest, $before)}]
-    incr moved
+    set worst [expr {max($worst, $gap)}]
   }
+
+  # Join the supplies first, since global_connect skips held cells
   global_connect
-  puts [format "Port buffers: %d moved to their pins, the farthest from %.1f um" $moved $farthest]
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  puts [format "Port buffers: %d held beside their pins, the farthest from %.1f um, now at most %.1f um" \
+    [llength $held] $farthest $worst]
+  return $held
+}
+
+# The buffers that place holds
+proc port_buffers::held {{skip {clk}}} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach term [signal_ports $block] {
+    if {[$term getName] in $skip} continue
+    set inst [buffer_of $term]
+    if {$inst ne "" && [$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Hand the buffers back to the flow once the tree is built and repaired, so
+# that later repairs may size them and the placer may shift them a little
+proc port_buffers::release {insts} {
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  puts "Port buffers: [llength $insts] released after the tree"
 }
 
 # Each port's buffer and its distance from the pin. Before the tree is
