@@ -11,7 +11,7 @@ RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(F
 REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
-	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
+	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk trunk-tracks check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
 	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table \
 	setup-correlation
 
@@ -129,6 +129,11 @@ clock-tree:
 
 check-trunk:
 	CHECK_DB=$(CURDIR)/$(FINAL)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_trunk.tcl
+
+# Free Metal4 and Metal5 tracks for the trunk's rule where trunk nets stray,
+# by gcell, and what holds the rest
+trunk-tracks:
+	openroad -python -no_splash -exit scripts/trunk_tracks.py $(FINAL)/6_final.odb $(NETS)
 
 check-port-buffers:
 	CHECK_DB=$(CURDIR)/$(FINAL)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_port_buffers.tcl \

@@ -1110,6 +1110,14 @@ It has these parts:
      - sideways spreading from the pads; a strap over a rail blocks that
        rail's via stack, and at 2.52 um a strap still clears the stacks and
        takes two rows of TopVia1 cuts
+   * - Metal5 at a tap
+     - within 45 um of a tap's pad straps, outside the macros, each row of
+       the 50 um edge band grows by 1.02 um toward the rail of its own net
+       (3.54 um), and two rows of one net that share a rail become one
+       6.3 um plate
+     - TopMetal1 runs north to south only, so a pad's current reaches the
+       other straps of its rail on the rows beside the pad; the other rail's
+       via stacks stand on the far side of each row
    * - TopMetal1
      - straps of 8.0 um at a pitch of 40 um a net; over each macro 2.2 um
        straps every 12 um, VDD and VSS in turn; rail via stacks of at most
@@ -1157,6 +1165,44 @@ each trial with sign-off's power and ir checks over the peak window and with
        (the flow's grid)
      - 1.25%
      - 1.14 (Metal5, three items beside the north middle VSS pad)
+
+The rows beside the pads were then sized on run r21's routed database,
+re-gridded the same way, with ``make em-check``'s table of each pad's current
+and its worst Metal5 and TopVia1 item within 200 um. At 1.25 times the
+window's power the pads carry 8 to 37 mA. The two taps over the macros carry
+8 to 12 mA and keep their rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows at the taps
+     - Drop, VDD / VSS
+     - Worst pad item
+     - em_check
+   * - as built in run r21
+     - 1.21% / 1.25%
+     - 1.134 (Metal5, north middle VSS)
+     - 3 over
+   * - widened both ways, narrow under the other rail's straps
+     - passes
+     - 1.105 (the narrow crossings)
+     - 9 over
+   * - grown toward the own rail, rows sharing a rail left overlapping
+     - passes
+     - 1.407 (each overlap judged at one row's width)
+     - 29 over
+   * - grown toward the own rail, rows sharing a rail as one plate (the
+       flow's grid)
+     - 1.19% / 1.23%
+     - 0.826 (Metal5, north middle VSS)
+     - passes, worst 0.984 beside ``hist_ram_0``
+   * - the same with Metal5 back at 45.36 um a net
+     - passes
+     - 1.014 (Metal5, south VDD)
+     - 5 over
+
+With the tap rows the regular Metal5 pitch still fails, so the channels keep
+the halved pitch. The rail check read 0.518 on every trial.
 
 A TopMetal1 pitch of 30 um instead of 40 um moved the pads onto other
 straps and raised em_check's worst ratio to 1.41. Halving the Metal5 pitch
