@@ -172,6 +172,25 @@ proc size_clock_drivers { limit } {
   }
 }
 
+# The cell two sizes up of a master's own kind, or the largest one
+proc larger_master { master } {
+  if {![regexp {^(.*)_(\d+)$} $master -> kind size]} {
+    return ""
+  }
+  set larger {}
+  foreach candidate [get_lib_cells -quiet */${kind}_*] {
+    set name [get_name $candidate]
+    if {[regexp "^${kind}_(\\d+)\$" $name -> other] && $other > $size && [lsearch -exact $larger $other] < 0} {
+      lappend larger $other
+    }
+  }
+  if {![llength $larger]} {
+    return ""
+  }
+  set larger [lsort -integer $larger]
+  return ${kind}_[lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+}
+
 # Signal drivers of the pins over their slew limit on the extracted wires
 # repair_design judges a net that it would rebuffer by its placement
 # estimate, and run r20 kept one 400 um net into a macro pin at 0.639 ns
@@ -191,22 +210,56 @@ proc size_slew_drivers {} {
     if {[llength $driver] != 1} continue
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_(\d+)$} $master -> kind size]} continue
-    set larger {}
-    foreach candidate [get_lib_cells -quiet */${kind}_*] {
-      set name [get_name $candidate]
-      if {[regexp "^${kind}_(\\d+)\$" $name -> other] && $other > $size && [lsearch -exact $larger $other] < 0} {
-        lappend larger $other
-      }
-    }
-    if {![llength $larger]} continue
-    set larger [lsort -integer $larger]
-    set target ${kind}_[lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+    set target [larger_master $master]
+    if {$target eq ""} continue
     replace_cell $cell $target
     lappend sized "[get_full_name $cell] $master to $target (at $pin_name)"
   }
   puts "Drivers of pins over their slew limit at $slow sized up: [llength $sized]"
   foreach line $sized {
+    puts "  $line"
+  }
+}
+
+# Drivers of pins over their capacitance limit on the extracted wires
+# repair_design judges such a net by its placement estimate as well, and run
+# r22 kept a macro's data output at 69.4 fF against its 64 fF limit. A macro
+# can't be sized, so a buffer goes in beside its pin and takes the net's
+# loads. Other drivers go up two sizes of their kind.
+set ::eco_cap_buffers 0
+proc fix_cap_drivers {} {
+  set block [ord::get_db_block]
+  set slow [lindex $::env(CORNERS) 0]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -no_line_splits -scenes $slow
+  set text [sta::redirect_string_end]
+  set fixed {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set box [$iterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set index [incr ::eco_cap_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+        -location [list $x $y] -buffer_name eco_cap_buffer_$index -net_name eco_cap_net_$index
+      lappend fixed "$pin_name: an sg13g2_buf_8 beside the pin"
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set target [larger_master $master]
+    if {$target eq ""} continue
+    replace_cell $cell $target
+    lappend fixed "[get_full_name $cell] $master to $target (at $pin_name)"
+  }
+  puts "Drivers of pins over their capacitance limit at $slow mended: [llength $fixed]"
+  foreach line $fixed {
     puts "  $line"
   }
 }
@@ -281,6 +334,7 @@ proc repair_round { block round route_args } {
   # Repair slew, capacitance and fanout
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   size_slew_drivers
+  fix_cap_drivers
 
   # Repair setup, then hold
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -383,7 +437,7 @@ proc mend_hold { margin } {
 
 # Repair in rounds, each on the wires that the last one routed, until setup
 # at the slow corner, hold at every corner and the clock slew meet their
-# targets and no pin is over its slew limit at the slow corner. A round's
+# targets and no pin is over its slew or capacitance limit at the slow corner. A round's
 # repair estimates the nets it changes from their placement, and their
 # routes can come out longer: in run r15 one round left a filter bank path
 # at +0.076 ns after routing, which it had repaired to +0.145 ns on its
@@ -406,8 +460,10 @@ for {set round 1} {1} {incr round} {
   puts [format "Round %d: setup %.3f ns at %s, hold %.3f ns, clock pin slew %.3f ns at %s's loads" \
     $round $setup $slow $hold $clock_slew $clock_slew_at]
   set slew_pins [count_violators -max_slew -scenes $slow]
+  set cap_pins [count_violators -max_capacitance -scenes $slow]
+  puts "Round $round: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit at $slow"
   if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_TARGET) && $clock_slew <= $::env(ECO_CLOCK_SLEW_LIMIT)
-      && $slew_pins == 0} {
+      && $slew_pins == 0 && $cap_pins == 0} {
     puts "Round $round meets the targets"
     break
   }
