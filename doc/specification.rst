@@ -592,15 +592,19 @@ lower than at the peak:
    * - r21 (release 1.2: gate copies at the taps, the peak grid)
      - 40.72 mW
      - 119.64 mW
+   * - r23 (release 1.2 from a clean build: rows at the taps, held port
+       buffers)
+     - 40.62 mW
+     - 119.43 mW
 
-At the peak the SRAM macros draw 37.59 mW, 20.9 mW of it in the four
-history memories of the filter bank, which are read and written in every
-cycle while samples stream. The flops draw 42.30 mW, the clock tree
-16.84 mW and the other logic 22.91 mW. The stream, tone and FIR
+At the peak (run r23) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
+four history memories of the filter bank, which are read and written in
+every cycle while samples stream. The flops draw 42.30 mW, the clock tree
+16.62 mW and the other logic 22.92 mW. The stream, tone and FIR
 gates are open in 87 to 100% of the peak's cycles, so the gates save little
 there (Register activity). Gating every group that the table below still
-finds above break-even would save an estimated 4.58 mW for
-0.45 mW of gates, so gating alone can reach about 115.5 mW. The
+finds above break-even would save an estimated 4.55 mW for
+0.45 mW of gates in run r23, so gating alone can reach about 115.3 mW. The
 aim of at most 53 mW, set against the whole-run figure, is out of reach at
 the peak, because the memories' accesses and the datapath's own switching
 make up most of the power.
@@ -1075,10 +1079,18 @@ After global placement each tie cell of a constant macro input is moved next
 to its pin and legalized there. The placer had left them up to 300 um away, and
 repair_design leaves constant nets alone, so tie nets reached 3 ns of slew.
 
-Each port's buffer is then moved into the row next to its pin
+Each port's buffer then takes the free legal site nearest its pin
 (``flow/port_buffers.tcl``), and tck, which buffer_ports skips as a clock,
-gets an sg13g2_buf_8 there. repair_design rebuffers the long net behind the
-buffer. In run r19 global placement had left rst_n's input buffer 1.3 mm from
+gets an sg13g2_buf_8 there. The buffers stay FIRM and dont_touch until the
+tree is built, because the tree builder moves the driver of a clock net that
+is not fixed to the middle of its sinks (tck's buffer went 660 um into the
+die in run r21), and the detailed placer had pushed three of the 70 buffers
+on the east edge, whose pins stand 0.84 to 3.36 um apart, past 40 um. Before
+the tree stage's repair they open to sizing, since hold repair stops
+(RSZ-3009) at a port net with a dont_touch buffer, and the delay cells that
+hold repair puts in front of a buffer are placed beside the pin the same
+way. Every held cell is released once the tree stage has legalized.
+repair_design rebuffers the long net behind the buffer. In run r19 global placement had left rst_n's input buffer 1.3 mm from
 its pin, and the 238 fF of port net made the block's timing model read
 rst_n 58 ps (setup) and 52 ps (hold) away from the block.
 ``make check-port-buffers`` lists every port's first cell and its distance
@@ -1305,6 +1317,10 @@ parasitics of the final layout:
      - ``flow/layer_rc.tcl``
      - +0.104 ns
      - +0.342 ns (-0.012 to +0.789)
+   * - r23
+     - ``flow/layer_rc.tcl``
+     - +0.106 ns
+     - +0.448 ns (-0.027 to +1.071)
 
 With the layer RC corrected, the worst endpoint correlates: run r19 read
 +0.127 ns at global route and +0.172 ns after detailed routing, before the
@@ -1344,6 +1360,11 @@ In run r21 the repair after global route reached +0.104 ns, one endpoint
 below its aim (``u_pfb.hist_ram_0.rd_data[5]``), which sign-off reads at
 +0.254 ns. The 100 worst endpoints read 0.342 ns worse at global route on
 average (runs/r21_setup_correlation.rst).
+
+In run r23 the flow's repair after global route ended at +0.151 ns, but
+``make setup-correlation`` reads the saved global-route database at
++0.106 ns, and sign-off at +0.205 ns. The 100 worst endpoints read 0.448 ns
+worse at global route on average (runs/r23_setup_correlation.rst).
 
 Post-route repair
 -----------------

@@ -676,7 +676,8 @@ enabled history read the same address as the register itself, with every
 input of the schedule free (abc pdr, under a second). Without the read
 enable in the property, the proof fails at step 0. Sign-off's own
 equivalence attempt on mutant 31 stops at its time limit, so it still counts
-as a survivor.
+as a survivor. Release 1.2's run r23 draws the same four survivors, at
+90.0% over all modules and 95% in control logic.
 
 .. list-table::
    :header-rows: 1

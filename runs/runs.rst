@@ -180,6 +180,24 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 926,449 cells, 595,446 macros
+   * - :doc:`r23_tap_rows_port_buffers_release` (run r22)
+     - a4ab759
+     - pilot: GDS, repair, whole sign-off, views and own checks; electrical fails on one macro pin's capacitance; check_trunk (one net) and check_port_buffers fail
+     - +0.162 (sign-off, slow)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 926,327 cells, 595,446 macros
+   * - :doc:`r23_tap_rows_port_buffers_release`
+     - 6fdf5dd
+     - release run from a clean clone: GDS, repair, whole sign-off, views and every own check pass
+     - +0.205 (sign-off, slow)
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 926,190 cells, 595,446 macros
 
 RTL freeze
 ----------
