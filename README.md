@@ -24,7 +24,8 @@ SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build
 folder and the lock beside it, synthesis to GDS, the repair, sign-off, the
 views and every own check in one call. Sign-off ended `SIGNOFF PASS chnl: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every
-own check passed, so `make signoff` ended without a failure. Then `signoff
+own check passed, so `make signoff` ended without a failure and release 1.2
+is signed off. Then `signoff
 run signoff/chnl.toml --release` on the same build ended `SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
 Power is judged over the peak workload that the requirements define
@@ -96,13 +97,14 @@ Figures from run r23 unless the row names another run.
   trunk's rule at channel 4's tap row, 0 of 15 Metal4 tracks at channel 5's
   gate copy). Run r22, the pilot of the same flow with other port buffer
   placement, kept six short Metal2 and Metal3 wires on
-  `clk_trunk_gated_4_channel_5`. A
-  pass that clears those signal nets and routes them again after the trunk
+  `clk_trunk_gated_4_channel_5`. A pass that clears those signal nets and routes them again after the trunk
   was written and tried once on run r21's routed block, but it did not
   converge in three router iterations and is not in the flow.
 * The post-route repair's buffer at a macro pin over its capacitance limit
-  (commit 6fdf5dd) was tried only in a scratch session; in the trial repair
-  and in run r23, repair_design mended the pins first.
+  (commit 6fdf5dd) was tried only in a scratch session. In the trial
+  repair on run r22's block repair_design mended the pin in the second
+  round, and in run r23 no pin was over its capacitance limit after a
+  round.
 * Sign-off counts mutants 19, 26, 31 and 91 as survivors. Each is answered
   by a proof (`make gate-proof`, `make stream-gate-proof`, `make
   lane-frame-proof`, `make swap-proof`, doc/test_plan.rst).
