@@ -173,8 +173,11 @@ that is held while it is taken.
 Resets
 ------
 
-Both resets are low active and may be asserted and released asynchronously,
-because each is released inside the block by a synchronizer of its own.
+Both resets are low active and are asserted asynchronously. ``rst_n`` may
+also be released asynchronously, because a synchronizer of its own releases it
+inside the block. ``trst_n`` resets the TAP directly, so that the TAP follows
+``tms`` from the first rising ``tck`` edge after the release: release it
+inside its port budget, with ``tms`` high while it rises.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +260,7 @@ the lowest.
 #. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
 #. Load the instruction MBIST_CTRL (1000) and shift 11 bits: bit 0 (run) high
    and bits 10:1 selecting the memories. The pass starts a few clk cycles
-   after Update-DR. From then on the datapath is held in reset, ``m_tone_tvalid`` and
+   after the falling ``tck`` edge in Update-DR. From then on the datapath is held in reset, ``m_tone_tvalid`` and
    ``s_cfg_tready`` stay low and converter samples are dropped.
 #. Load MBIST_STATUS (1001) and shift 12 bits out, until bit 1 (done) is high.
    Bit 0 is busy, and bits 11:2 are the fail flags in the memory order above.
@@ -265,7 +268,8 @@ the lowest.
    ``rst_n``, and the memories hold test patterns. Reconfigure as after a
    reset.
 
-STATUS (1010) shows BIST mode in bit 3 while run is high. An ``rst_n`` or
+STATUS (1010) shows BIST mode in bit 3 while BIST holds the datapath, and
+reads 0 there while ``rst_n`` is held. An ``rst_n`` or
 ``trst_n`` during a pass stops it (interface, When requests meet).
 
 Placing four instances

@@ -101,7 +101,9 @@ rising edge of clk.
      - in
      - 1
      - south
-     - TAP reset, low active, asynchronous assert
+     - TAP reset, low active, asynchronous assert; it resets the TAP
+       directly, so the TAP follows ``tms`` from the first rising tck edge
+       after it rises, and ``tms`` must be high while it rises
    * - ``bsr_select``
      - out
      - 1
@@ -260,8 +262,10 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The capture
-value of the instruction register is 0001, and Test-Logic-Reset loads IDCODE.
-Codes that the table doesn't list select BYPASS.
+value of the instruction register is 0001. The instruction loads at the
+falling tck edge in Update-IR, and the falling edge in Test-Logic-Reset loads
+IDCODE; ``bsr_select`` and ``bsr_mode`` change at those edges. Codes that the
+table doesn't list select BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +305,9 @@ Codes that the table doesn't list select BYPASS.
 
 Data registers shift in at their most significant bit from ``tdi`` and out at
 bit 0 to ``tdo``. A read-only register captures its value in Capture-DR and
-ignores what is shifted in. MBIST_CTRL captures its current value and loads the
-shifted value in Update-DR.
+ignores what is shifted in. MBIST_CTRL captures its current value, loads the
+shifted value at the falling tck edge in Update-DR and clears at the falling
+edge in Test-Logic-Reset.
 
 The memory bits of MBIST_CTRL and MBIST_STATUS are in this order, from the
 lowest: ``hist_ram_0``, ``hist_ram_1``, ``hist_ram_2``, ``hist_ram_3``,
@@ -358,9 +363,9 @@ A rise of MBIST_CTRL.run starts one March C- pass. The collars drive the BIST
 ports from one broadcast, so every selected macro sees the same sequence in the
 same clk cycles. The pins of a cycle are the values that the macro samples at
 the rising clk edge that ends it. Cycle 0 is the first cycle with BIST_EN high.
-BIST_EN rises at the seventh or eighth rising clk edge after the rising tck
-edge that loads MBIST_CTRL with run high, and falls at the sixth or seventh
-after the one that loads it with run low. The spread of one edge comes from the
+BIST_EN rises at the seventh or eighth rising clk edge after the falling tck
+edge in Update-DR that loads MBIST_CTRL with run high, and falls at the sixth
+or seventh after the one that loads it with run low. The spread of one edge comes from the
 two-flop synchronizer that takes run into clk.
 
 The table gives the pins of a single-port macro. In it, a runs from 0 to 255,

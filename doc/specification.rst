@@ -451,8 +451,9 @@ therefore sends the one-word null packet before its reload.
      - What the other domain sees while it is held
    * - ``rst_n``
      - 4 clk cycles
-     - the TAP works and STATUS reads zero flags; a BIST run raised during
-       the reset starts no pass, so run must fall and rise again
+     - the TAP works and STATUS reads zero in bits 3 to 0, whatever
+       MBIST_CTRL.run is; a BIST run raised during the reset starts no pass,
+       so run must fall and rise again
    * - ``trst_n``
      - 2 tck cycles
      - a running BIST stops, BIST_EN falls at a clock edge within 8 clk
@@ -1467,8 +1468,10 @@ Signals are active high unless they end in ``_n``. Widths that depend on N use
    * - ``chnl_tap`` and ``chnl_mbist``
      - ``mbist_run`` (synchronized into clk), ``mbist_sel[9:0]`` (taken by
        the clk domain when the synchronized run rises, so held data);
-       ``mbist_busy``, ``mbist_done`` (synchronized into tck), ``mbist_fail[9:0]``
-       (read by the TAP only while the synchronized done is high)
+       ``mbist_busy``, ``mbist_done`` and ``bist_status`` (STATUS bit 3,
+       low in reset and until the run synchronizer holds a value sampled
+       after it) synchronized into tck, ``mbist_fail[9:0]`` (read by the TAP
+       only while the synchronized done is high)
 
 Memory wrappers
 ---------------

@@ -90,13 +90,16 @@ TAP checks
 ----------
 
 tck runs at 20 MHz with its first rising edge at 13.37 ns, so it never lines up
-with clk. The testbench drives ``tms`` and ``tdi`` on the falling edge and reads
-``tdo`` on the rising edge. It keeps its own copy of the TAP controller and of
-the current instruction, and checks at every rising tck edge that:
+with clk; the ``reset_sweep`` run also runs it at 150 ns for a while. The
+testbench drives ``tms`` and ``tdi`` on the falling edge and reads ``tdo`` on
+the rising edge. It keeps its own copy of the TAP controller and of the
+current instruction, which takes the value shifted in (or the captured 0001)
+in Update-IR and IDCODE in Test-Logic-Reset, as IEEE 1149.1 loads it at the
+falling edge in those states. It checks at every rising tck edge that:
 
 * ``tdo`` is low outside Shift-IR and Shift-DR,
 * ``bsr_select`` is high for EXTEST and SAMPLE/PRELOAD and ``bsr_mode`` for
-  EXTEST alone,
+  EXTEST alone, in every state, Update-IR and Test-Logic-Reset included,
 * ``bsr_capture``, ``bsr_shift`` and ``bsr_update`` are high exactly in
   Capture-DR, Shift-DR and Update-DR with the boundary register selected,
 * every ``bsr_*`` output is low while ``test_mode`` is high,
@@ -179,12 +182,21 @@ done after 200 µs is a miss.
      - ``reset_a``
      - ``trst_n`` alone for 2 tck cycles at a random point in mid-traffic,
        then an IDCODE read at once. The tone output must go on unchanged.
+       Then three times ``trst_n`` for 3 tck cycles with ``tms`` high,
+       released 3, 11 and 19.5 ns after a rising tck edge, and from the next
+       falling edge ``tms`` 0, 1, 0, 0 and 32 bits shifted: each must read
+       IDCODE, so the TAP follows ``tms`` from the first rising edge after
+       the release.
    * - ``+test=both_resets +seed=N``
      - ``reset_a``, ``reset_b``
      - ``rst_n`` (4 clk cycles) and ``trst_n`` (2 tck cycles) asserted in the
        same instant at a random point, then a configuration word in the first
        clk cycle and an IDCODE read from the first tck cycle after each
-       release, and ``reset_b`` compared.
+       release, and ``reset_b`` compared. Then STATUS read while ``rst_n``
+       is held, with run low and with run high, and after ten releases of
+       ``rst_n`` half a clk cycle apart before the tck edge at which the
+       STATUS synchronizer takes what Capture-DR captures: bits 3:0 must
+       read zero every time.
    * - ``+test=bist +seed=N``
      - ``reset_a``, ``reset_b``
      - MBIST_CTRL run with all ten memories, entered at a random point in
@@ -204,14 +216,25 @@ done after 200 µs is a miss.
        register 13 bits through ``bsr_tdo``). SAMPLE/PRELOAD and EXTEST loads
        of the update stage, ``test_mode`` raised in EXTEST, MBIST_CTRL write
        and read-back, STATUS and MBIST_STATUS unchanged by writes, and
-       Test-Logic-Reset by TMS.
+       Test-Logic-Reset by TMS. Before these, ``bsr_select`` and ``bsr_mode``
+       are read 1 ns after the falling edge in Update-IR for the captured
+       0001 (``tms`` 1, 1, 0, 1, 1, 0 from Run-Test/Idle), EXTEST, IDCODE
+       over EXTEST and SAMPLE/PRELOAD over EXTEST, and after five ``tms``
+       highs in EXTEST, at the first falling edge in Test-Logic-Reset.
    * - ``+test=reset_sweep``
      - none
      - ``rst_n`` asserted 0 to 5 clk cycles after the update of MBIST_CTRL that
        starts a pass, so that it meets every cycle of the start's crossing into
        clk. The pass must either end clean or show nothing until run falls.
        Then ``trst_n`` 0 to 3 tck cycles after the start: MBIST_STATUS and
-       STATUS bit 3 must read zero, and TREADY must come back.
+       STATUS bit 3 must read zero, and TREADY must come back. Then, with tck
+       at 20 MHz and again at 150 ns, MBIST_CTRL is loaded with run high
+       and all memories while ``rst_n`` is low from 3 clk cycles before the
+       falling edge in Update-DR to one after it, at four phases a quarter
+       of a clk cycle apart. For 1,000 clk cycles after each, MBIST_STATUS
+       must read neither busy nor done, TREADY must stay low and STATUS must
+       show BIST mode; TREADY must return when run falls. A pass raised
+       after that must end clean.
 
 Peak window
 -----------
@@ -302,10 +325,10 @@ and at the next rising edge the testbench compares them with the package
 BIST at the macro pins). The model gives every pin of every memory for every
 cycle of the pass from the memory's depth, width and port count.
 
-The check starts at the tck edge that loads MBIST_CTRL with run high. Until a
-BIST_EN pin rises, every BIST_EN and enable pin must stay low. The first cycle
-in which any macro shows BIST_EN high is cycle 0 for all ten, and it must come
-at the edge that the interface document gives. From then on every pin of every
+The check starts at the falling tck edge in Update-DR that loads MBIST_CTRL
+with run high. Until a BIST_EN pin rises, every BIST_EN and enable pin must
+stay low. The first cycle in which any macro shows BIST_EN high is cycle 0 for
+all ten, and it must come at the edge that the interface document gives. From then on every pin of every
 macro, selected or not, must equal the model in every cycle: the settle cycles,
 the address gaps of the 64-word macros and the hold included. Each macro must
 also have had a clock edge in every cycle. BIST_EN may fall only from the hold

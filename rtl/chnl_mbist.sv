@@ -13,6 +13,7 @@ module chnl_mbist (
   output logic [9:0] mbist_fail,
 
   output logic       bist_hold,
+  output logic       bist_status,
   output logic       bist_clk,
 
   // broadcast bus to the collars
@@ -245,6 +246,22 @@ module chnl_mbist (
         hold_count <= hold_count - 4'd1;
       end
       bist_hold <= run_sync || hold_count != 4'd0;
+    end
+  end
+
+  // BIST mode for STATUS
+  // It follows bist_hold, but stays low in reset and until the run
+  // synchronizer holds a value sampled after reset, so that the reset value
+  // of the synchronizer never shows.
+  logic [1:0] run_sampled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_sampled <= 2'b00;
+      bist_status <= 1'b0;
+    end else begin
+      run_sampled <= {run_sampled[0], 1'b1};
+      bist_status <= run_sampled[1] && (run_sync || hold_count != 4'd0);
     end
   end
 

@@ -62,15 +62,12 @@ module chnl_tap #(
   localparam logic [3:0] BIN_BITS = 4'($clog2(NUM_BINS));
 
   // TAP reset
+  // trst_n resets the controller directly, so that the state follows TMS from
+  // the first rising tck edge after its release. The port's input budget
+  // times that release against tck, and TMS is high while trst_n rises.
   logic tap_rst_n;
 
-  chnl_reset_sync u_reset_sync (
-    .clk       (tck),
-    .arst_n    (trst_n),
-    .clear     (1'b0),
-    .test_mode (test_mode),
-    .rst_n_out (tap_rst_n)
-  );
+  assign tap_rst_n = trst_n;
 
   // synchronize the clk domain status
   logic busy_sync;
@@ -133,11 +130,11 @@ module chnl_tap #(
   end
 
   // instruction register
-  // The instruction and MBIST_CTRL load on the rising edge that leaves the
-  // Update state, half a cycle after the standard falling edge. This keeps
-  // the falling-edge flops down to the outputs.
+  // As IEEE 1149.1 asks, the instruction loads at the falling tck edge in
+  // Update-IR and returns to IDCODE at the falling edge in Test-Logic-Reset.
   logic [3:0] ir_shift;
   logic [3:0] instruction;
+  logic [3:0] instruction_next;
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
@@ -149,13 +146,21 @@ module chnl_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
+  always_comb begin
+    if (state == TEST_LOGIC_RESET) begin
+      instruction_next = IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction_next = ir_shift;
+    end else begin
+      instruction_next = instruction;
+    end
+  end
+
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       instruction <= IDCODE;
-    end else if (state == TEST_LOGIC_RESET) begin
-      instruction <= IDCODE;
-    end else if (state == UPDATE_IR) begin
-      instruction <= ir_shift;
+    end else begin
+      instruction <= instruction_next;
     end
   end
 
@@ -204,7 +209,9 @@ module chnl_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
+  // MBIST_CTRL's parallel output loads at the falling tck edge in Update-DR
+  // and clears at the falling edge in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       mbist_ctrl <= 11'd0;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -241,11 +248,11 @@ module chnl_tap #(
       end else begin
         tdo_negedge <= 1'b0;
       end
-      bsr_select_negedge  <= boundary_selected;
+      bsr_select_negedge  <= instruction_next == EXTEST || instruction_next == SAMPLE_PRELOAD;
       bsr_capture_negedge <= boundary_selected && state == CAPTURE_DR;
       bsr_shift_negedge   <= boundary_selected && state == SHIFT_DR;
       bsr_update_negedge  <= boundary_selected && state == UPDATE_DR;
-      bsr_mode_negedge    <= instruction == EXTEST;
+      bsr_mode_negedge    <= instruction_next == EXTEST;
     end
   end
 

@@ -45,6 +45,7 @@ module chnl_top #(
   logic clk_rst_n;
   logic datapath_rst_n;
   logic bist_hold;
+  logic bist_status;
 
   chnl_reset_sync u_clk_reset (
     .clk       (clk),
@@ -312,6 +313,7 @@ module chnl_top #(
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
     .bist_hold     (bist_hold),
+    .bist_status   (bist_status),
     .bist_clk      (bist_clk),
     .bist_mode     (bist_mode),
     .bist_op_valid (bist_op_valid),
@@ -346,7 +348,7 @@ module chnl_top #(
     .gap_flag    (gap_flag),
     .cfg_error   (cfg_error),
     .running     (running),
-    .bist_mode   (bist_hold)
+    .bist_mode   (bist_status)
   );
 
   // Scan outputs

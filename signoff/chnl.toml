@@ -57,7 +57,7 @@ reason = "the flow replaces every flop by its scan twin after the floorplan and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_in.adc_valid", "u_adc_in.gap_flag", "u_cfg.cfg_error", "u_mbist.bist_hold", "u_mbist.mbist_busy", "u_mbist.mbist_done"]
+from = ["u_adc_in.adc_valid", "u_adc_in.gap_flag", "u_cfg.cfg_error", "u_mbist.bist_status", "u_mbist.mbist_busy", "u_mbist.mbist_done"]
 reason = "STATUS flags and the BIST state, each a level that the TAP reads through a two-flop synchronizer on tck"
 
 [[crossing]]
