@@ -195,7 +195,7 @@ inside its port budget, with ``tms`` high while it rises.
      - as each alone
      - the longer of the two
 
-Memory contents are undefined after ``rst_n`` and after BIST. The sequencer
+Memory contents are undefined after ``rst_n``. The sequencer
 must send the one-word null packet first and then load the taps and swap, the
 sine table, the FIR coefficients and the tones again (interface, Configuration
 packets).
@@ -217,7 +217,10 @@ JTAG and the boundary register
 Each instance has an IEEE 1149.1 TAP with a 4-bit instruction register
 (interface, TAP). ``tdo`` changes on the falling edge of ``tck`` and is low,
 not floating, outside Shift-IR and Shift-DR. All four instances are built with
-the same ``IDCODE_VALUE`` (1A4EC001 hex), so their IDCODEs are equal.
+the same ``IDCODE_VALUE`` (1A4EC001 hex), so their IDCODEs are equal. The TAP
+needs only ``tck``. Every instruction works with ``clk`` stopped, except that a
+BIST pass needs ``clk``, and STATUS and MBIST_STATUS then show the values from
+before the stop.
 
 The block does not hold the chip's boundary register. It selects and steers it
 through the ``bsr`` ports, and its SAMPLE/PRELOAD and EXTEST instructions shift
@@ -265,8 +268,8 @@ the lowest.
 #. Load MBIST_STATUS (1001) and shift 12 bits out, until bit 1 (done) is high.
    Bit 0 is busy, and bits 11:2 are the fail flags in the memory order above.
 #. Load MBIST_CTRL again and shift in run low. The datapath restarts as after
-   ``rst_n``, and the memories hold test patterns. Reconfigure as after a
-   reset.
+   ``rst_n``. A pass leaves zeros in every selected memory and does not touch
+   the others. Reload the memories after a pass as after ``rst_n``.
 
 STATUS (1010) shows BIST mode in bit 3 while BIST holds the datapath, and
 reads 0 there while ``rst_n`` is held. An ``rst_n`` or

@@ -238,9 +238,13 @@ whole once its last word has arrived.
   written, and the words that follow are dropped up to and including the next
   ``s_cfg_tlast``.
 
+The flag is set when the word that shows the error is taken: the header of an
+unknown type, the early ``s_cfg_tlast``, or the last word of a long packet.
+
 **After reset.** The parser drops every word up to and including the first one
 with ``s_cfg_tlast``, so a packet that a reset cut is never parsed from its
-middle. Send the null packet first after every reset, and after leaving BIST.
+middle. These words set no flag. Send the null packet first after every
+reset, and after leaving BIST.
 
 **Flow control.** ``s_cfg_tready`` is low while the datapath is in reset or in
 BIST, while a tone-engine write waits for its slot, and from a bank swap until
@@ -365,8 +369,10 @@ same clk cycles. The pins of a cycle are the values that the macro samples at
 the rising clk edge that ends it. Cycle 0 is the first cycle with BIST_EN high.
 BIST_EN rises at the seventh or eighth rising clk edge after the falling tck
 edge in Update-DR that loads MBIST_CTRL with run high, and falls at the sixth
-or seventh after the one that loads it with run low. The spread of one edge comes from the
-two-flop synchronizer that takes run into clk.
+or seventh after the one that loads it with run low. The spread of one edge
+comes from the two-flop synchronizer that takes run into clk. MBIST_STATUS busy
+falls and done rises at the clk edge that ends cycle 2573, seven cycles after
+the last read.
 
 The table gives the pins of a single-port macro. In it, a runs from 0 to 255,
 so each row stands for 256 cycles, and the down elements start at address 255.

@@ -332,7 +332,8 @@ alternate frames.
 
 While frames run, the tone engine takes at most one configuration write a
 frame, so a full sine table load takes 256 frames. Load the table before the
-first sample where you can: before sample 0 each write waits N - 15 cycles.
+first sample where you can: before sample 0, ``s_cfg_tready`` stays low for
+N - 14 cycles after a tone or sine write and N - 13 after a coefficient write.
 
 Configuration timing
 --------------------
@@ -342,14 +343,17 @@ Configuration writes reach two places with different timing.
 **Filter bank.** Tap writes and the swap travel from ``chnl_cfg`` at the east
 edge to ``chnl_pfb`` at the west edge in one register pipeline, so the swap
 always arrives behind the writes sent before it. ``s_cfg_tready`` stays low from
-the swap until the filter bank has applied it. A swap accepted in cycle c takes
+the swap until the filter bank has applied it. It is high again from cycle
+A(f) + 6 of the first frame that uses the new bank. Before sample 0 it is low
+for 10 cycles. A swap accepted in cycle c takes
 effect from the first frame f with A(f) at or after c + D\ :sub:`swap`. Before
 sample 0 after reset there are no frame boundaries, and the swap is applied as
 soon as it reaches the filter bank.
 
 **Tone engine.** Tone, sine table and coefficient writes wait in ``chnl_cfg``
 (with ``s_cfg_tready`` low) until the tone engine has a free slot between two
-frames. A write accepted in cycle c takes effect from the first frame f with
+frames. While frames run, a write keeps ``s_cfg_tready`` low for at most
+2N + 2 cycles. A write accepted in cycle c takes effect from the first frame f with
 c below A(f) + K\ :sub:`tone`; every earlier frame uses the old contents.
 Before sample 0 every write takes effect from frame 0.
 
@@ -417,7 +421,7 @@ reset. The requirement is at most 150 cycles.
      - 7
 
 The RTL as built takes 63 cycles for the first word of a frame and 70 for
-the eighth at 32 bins. The testbench's ``FIGURE latency_cycles`` gives the
+the eighth at 32 bins. At 64 bins, 96 and 103. The testbench's ``FIGURE latency_cycles`` gives the
 largest over all tones.
 
 Resets
@@ -438,7 +442,9 @@ Leaving BIST, by its end or by ``trst_n``, resets the datapath as ``rst_n``
 does.
 
 While the datapath is in reset, ``s_cfg_tready`` and ``m_tone_tvalid`` are low
-and converter samples are dropped. After reset the configuration parser drops
+and converter samples are dropped. After ``rst_n`` rises, the datapath takes
+its first sample (sample 0 if ``s_adc_tvalid`` is high) at the eighth rising
+clk edge, and ``s_cfg_tready`` is high from the cycle that ends at the ninth. After reset the configuration parser drops
 every word up to and including the first one with ``s_cfg_tlast``, so that the
 rest of a packet cut by the reset is never taken as a header. The sequencer
 therefore sends the one-word null packet before its reload.
@@ -488,9 +494,12 @@ datapath hold and the gate's own counter stay on the free-running clock.
 
 BIST is started and read through the TAP (MBIST_CTRL and MBIST_STATUS). The
 control reaches the clk domain through ``chnl_sync``, and the status returns
-the same way. While BIST runs, the datapath is held in reset,
-``m_tone_tvalid`` and ``s_cfg_tready`` are low, and the test patterns are left
-in the memories.
+the same way. While BIST runs, the datapath is held in reset, and
+``m_tone_tvalid`` and ``s_cfg_tready`` are low. After the tck edge that loads
+MBIST_CTRL.run low, the datapath takes its first sample at most at the 15th or
+16th rising clk edge, and ``s_cfg_tready`` is high at most from the cycle that
+ends at the 16th or 17th. A pass leaves zeros in every selected memory and does
+not touch the others. Reload the memories after a pass as after ``rst_n``.
 
 Test
 ----
