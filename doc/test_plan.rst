@@ -45,6 +45,10 @@ edges, and cycle 0 of a case is the edge at which sample 0 is on
 #. The case ends once every listed word has been seen and a quiet stretch after
    the list has passed without a word.
 
+After every release of ``rst_n`` with MBIST_CTRL.run low (as the bench's TAP
+model has it loaded), ``s_cfg_tready`` must be low at the first eight rising
+clk edges and high at the ninth (specification, Resets).
+
 TVALID stays high with its word until the word is taken, through a reset or a
 BIST pass too. When a reset or BIST cuts a case, the testbench finishes the cut
 packet up to its TLAST after the release and then starts the next case, whose
@@ -508,9 +512,9 @@ What the testbench does not check
 * The BIST pins in a pass cut by ``rst_n`` or ``trst_n`` (the second pass of
   ``bist`` and every pass of ``reset_sweep``), and the functional pins of the
   macros during BIST.
-* Converter samples or configuration words offered in the later cycles of the
-  reset synchronizer. The testbench can't see from the ports when the
-  synchronizer lets go, so it checks only the first cycle after the release.
+* Converter samples offered in the later cycles of the reset synchronizer.
+  The testbench checks the first cycle after the release and the edge at
+  which ``s_cfg_tready`` rises, not the edge of the first sample.
 * ``trst_n`` during the return of the BIST status from clk to tck.
   ``reset_sweep`` steps the resets only through the start's crossing.
 * The gap flag and the error flag only as a whole: STATUS is read at the end
@@ -701,6 +705,15 @@ enable in the property, the proof fails at step 0. Sign-off's own
 equivalence attempt on mutant 31 stops at its time limit, so it still counts
 as a survivor. Release 1.2's run r23 draws the same four survivors, at
 90.0% over all modules and 95% in control logic.
+
+The TAP and BIST status change of commit b4f5912 changes the draw. On that
+RTL the draw left mutant 24 besides the four: the synchronous clear of the
+first stage of ``u_datapath_reset`` stuck at 0, which releases the datapath
+one clk edge early after every reset and BIST. The check of the edge at which
+``s_cfg_tready`` rises after ``rst_n`` (How a case is played) catches it in
+the ``early_cfg`` run, and the draw then passes at 90.0% over all modules
+(27 of 30) and 95% in control logic (19 of 20), with survivors 19, 26, 31
+and 91.
 
 .. list-table::
    :header-rows: 1
