@@ -119,7 +119,9 @@ proc timing_text {lines replacements} {
   return $text
 }
 
-# Collect the model's arcs
+# Collect the model's arcs, by input and by the clock edge that they check
+# against. An input can meet both edges: trst_n resets the TAP's rising- and
+# falling-edge registers.
 set chunks [liberty_chunks $nominal_lib]
 set checks {}
 set outputs 0
@@ -129,8 +131,8 @@ foreach chunk $chunks {
   set fields [timing_fields $lines]
   set type [dict get $fields type]
   if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} {
-    if {[dict exists $checks $pin $check]} {
-      error "$pin has two $check arcs"
+    if {[dict exists $checks $pin $edge $check]} {
+      error "$pin has two $check arcs at the $edge edge"
     }
     set values {}
     foreach rf {rise fall} {
@@ -141,7 +143,7 @@ foreach chunk $chunks {
     if {![dict size $values]} {
       error "no constraint in the $type arc of $pin"
     }
-    dict set checks $pin $check [list [dict get $fields related] $edge $values]
+    dict set checks $pin $edge $check [list [dict get $fields related] $edge $values]
   } elseif {[regexp {^(rising|falling)_edge$} $type]} {
     incr outputs
   } elseif {![string match *_clock_tree_path $type]} {
@@ -151,27 +153,40 @@ foreach chunk $chunks {
 if {![dict size $checks] || !$outputs} {
   error "$nominal_lib holds no setup and hold or no clock-to-output arcs"
 }
-puts "Model arcs: [dict size $checks] inputs with setup and hold, $outputs clock-to-output"
+set edge_count 0
+dict for {name edges} $checks {
+  incr edge_count [dict size $edges]
+  dict for {edge arcs} $edges {
+    if {![dict exists $arcs setup] || ![dict exists $arcs hold]} {
+      error "$name has no setup or no hold arc at the $edge edge"
+    }
+    set clock [lindex [dict get $arcs setup] 0]
+    set hold_clock [lindex [dict get $arcs hold] 0]
+    if {$hold_clock ne $clock} {
+      error "$name has setup to $clock but hold to $hold_clock at the $edge edge"
+    }
+  }
+}
+puts "Model arcs: [dict size $checks] inputs with setup and hold at $edge_count clock edges, $outputs clock-to-output"
 
 # Set the ports as write_timing_model does
-# Each input arrives at the edge of its own clock that captures it. The
+# Each input arrives at the edge of its own clock that it is checked against,
+# one edge at a time, and only the checks at that edge are measured. The
 # uncertainty is left to the top.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-dict for {name arcs} $checks {
-  lassign [dict get $arcs setup] clock edge
-  lassign [dict get $arcs hold] hold_clock hold_edge
-  if {$hold_clock ne $clock || $hold_edge ne $edge} {
-    error "$name has setup to $clock $edge but hold to $hold_clock $hold_edge"
-  }
+
+# An input delay without -add_delay replaces the port's earlier one
+proc arrive_at_edge {name clock edge} {
   set options [expr {$edge eq "falling" ? "-clock_fall" : ""}]
   set_input_delay 0 -clock [get_clocks $clock] {*}$options [get_ports $name]
 }
 
-# Worst slack from one edge of an input, on its own clock only
-proc input_slack {name rf delay clock} {
+# Worst slack from one edge of an input, at the checks of its own clock and edge only
+proc input_slack {name rf delay clock edge} {
   set worst none
-  foreach end [find_timing_paths -${rf}_from [get_ports $name] -path_delay $delay \
+  set to [expr {$edge eq "falling" ? "-fall_to" : "-rise_to"}]
+  foreach end [find_timing_paths -${rf}_from [get_ports $name] $to [get_clocks $clock] -path_delay $delay \
                  -group_path_count 1 -endpoint_path_count 1] {
     set end_clock [get_property [get_property $end endpoint_clock] name]
     if {$end_clock ne $clock} {
@@ -183,7 +198,7 @@ proc input_slack {name rf delay clock} {
     }
   }
   if {$worst eq "none"} {
-    error "no $delay path from $name $rf"
+    error "no $delay path from $name $rf to the $edge edge of $clock"
   }
   return $worst
 }
@@ -197,29 +212,34 @@ foreach analysis {derated nominal} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
   }
-  dict for {name arcs} $checks {
-    lassign [dict get $arcs setup] clock edge
-    set period [get_property [get_clocks $clock] period]
-    foreach rf [dict keys [lindex [dict get $arcs setup] 2]] {
-      dict set measured $analysis $name setup $rf [expr {$period - [input_slack $name $rf max $clock]}]
-    }
-    foreach rf [dict keys [lindex [dict get $arcs hold] 2]] {
-      dict set measured $analysis $name hold $rf [expr {-[input_slack $name $rf min $clock]}]
+  dict for {name edges} $checks {
+    dict for {edge arcs} $edges {
+      set clock [lindex [dict get $arcs setup] 0]
+      arrive_at_edge $name $clock $edge
+      set period [get_property [get_clocks $clock] period]
+      foreach rf [dict keys [lindex [dict get $arcs setup] 2]] {
+        dict set measured $analysis $name $edge setup $rf [expr {$period - [input_slack $name $rf max $clock $edge]}]
+      }
+      foreach rf [dict keys [lindex [dict get $arcs hold] 2]] {
+        dict set measured $analysis $name $edge hold $rf [expr {-[input_slack $name $rf min $clock $edge]}]
+      }
     }
   }
-  puts "Measured [dict size $checks] inputs, $analysis"
+  puts "Measured [dict size $checks] inputs at $edge_count clock edges, $analysis"
 }
 
 # Hold the nominal measurement to write_timing_model's values
 set agree 0.002
 set mismatches 0
-dict for {name arcs} $checks {
-  foreach check {setup hold} {
-    dict for {rf value} [lindex [dict get $arcs $check] 2] {
-      set nominal [dict get $measured nominal $name $check $rf]
-      if {abs($nominal - $value) > $agree} {
-        puts "Mismatch: $name $check $rf measures [format %.5f $nominal] ns, the model holds $value ns"
-        incr mismatches
+dict for {name edges} $checks {
+  dict for {edge arcs} $edges {
+    foreach check {setup hold} {
+      dict for {rf value} [lindex [dict get $arcs $check] 2] {
+        set nominal [dict get $measured nominal $name $edge $check $rf]
+        if {abs($nominal - $value) > $agree} {
+          puts "Mismatch: $name $check $rf at the $edge edge measures [format %.5f $nominal] ns, the model holds $value ns"
+          incr mismatches
+        }
       }
     }
   }
@@ -232,13 +252,16 @@ puts "Nominal measurement agrees with write_timing_model within $agree ns"
 # Input values with the derates
 set largest {setup 0.0 hold 0.0}
 set largest_port {setup "" hold ""}
-dict for {name arcs} $checks {
-  foreach check {setup hold} {
-    foreach rf [dict keys [lindex [dict get $arcs $check] 2]] {
-      set addition [expr {[dict get $measured derated $name $check $rf] - [dict get $measured nominal $name $check $rf]}]
-      if {$addition > [dict get $largest $check]} {
-        dict set largest $check $addition
-        dict set largest_port $check "$name $rf"
+dict for {name edges} $checks {
+  dict for {edge arcs} $edges {
+    foreach check {setup hold} {
+      foreach rf [dict keys [lindex [dict get $arcs $check] 2]] {
+        set addition [expr {[dict get $measured derated $name $edge $check $rf] -
+                            [dict get $measured nominal $name $edge $check $rf]}]
+        if {$addition > [dict get $largest $check]} {
+          dict set largest $check $addition
+          dict set largest_port $check "$name $rf at the $edge edge"
+        }
       }
     }
   }
@@ -267,10 +290,10 @@ foreach chunk $chunks {
   }
   lassign $chunk - pin lines
   set type [dict get [timing_fields $lines] type]
-  if {[regexp {^(setup|hold)_} $type -> check]} {
+  if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} {
     set replacements {}
-    foreach rf [dict keys [dict get $measured derated $pin $check]] {
-      dict set replacements ${rf}_constraint [list [dict get $measured derated $pin $check $rf]]
+    foreach rf [dict keys [dict get $measured derated $pin $edge $check]] {
+      dict set replacements ${rf}_constraint [list [dict get $measured derated $pin $edge $check $rf]]
     }
     set lines [timing_text $lines $replacements]
   }
@@ -280,9 +303,11 @@ close $out
 
 # Read the written values back
 set expected 0
-dict for {name checks_of_port} [dict get $measured derated] {
-  dict for {check values} $checks_of_port {
-    incr expected [dict size $values]
+dict for {name edges} [dict get $measured derated] {
+  dict for {edge checks_of_edge} $edges {
+    dict for {check values} $checks_of_edge {
+      incr expected [dict size $values]
+    }
   }
 }
 set written 0
@@ -290,10 +315,10 @@ foreach chunk [liberty_chunks $lib] {
   if {[lindex $chunk 0] ne "timing"} continue
   lassign $chunk - pin lines
   set fields [timing_fields $lines]
-  if {[regexp {^(setup|hold)_} [dict get $fields type] -> check]} {
-    dict for {rf value} [dict get $measured derated $pin $check] {
+  if {[regexp {^(setup|hold)_(rising|falling)$} [dict get $fields type] -> check edge]} {
+    dict for {rf value} [dict get $measured derated $pin $edge $check] {
       if {abs([lindex [dict get $fields tables ${rf}_constraint] 0] - $value) > 1e-5} {
-        error "$lib holds another $check $rf value on $pin than measured"
+        error "$lib holds another $check $rf value on $pin at the $edge edge than measured"
       }
       incr written
     }
