@@ -60,18 +60,35 @@ ECO_HOLD_TARGET ?= 0.02
 ECO_CLOCK_SLEW_LIMIT ?= 0.145
 ECO_WIRE_CAP_SCALES ?= slow 1.12 fast 0.88
 
-eco: finish
-	ECO_FROM=$(abspath $(RESULTS))/6_final.odb \
-	ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+ECO_ENV = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
-	ECO_WIRE_CAP_SCALES="$(ECO_WIRE_CAP_SCALES)" \
+	ECO_WIRE_CAP_SCALES="$(ECO_WIRE_CAP_SCALES)"
+# The rail pass: sign-off's power of the repaired block, the cells that the
+# rail check finds on Metal1 spans over their current limit, and, if there
+# are any, a second repair from the repaired block that moves them one row
+# away from that rail first
+RAIL_POWER = build/signoff_rail_power
+RAIL_MOVES = build/em/rail_moves.tsv
+
+eco: finish
+	ECO_FROM=$(abspath $(RESULTS))/6_final.odb $(ECO_ENV) \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) do-6_report do-gds
+	signoff run signoff/chnl.toml --only power -j 8 -D variant=$(ECO_VARIANT) --out $(RAIL_POWER)
+	python3 scripts/rail_check.py $(RAIL_POWER)/power/instances.tsv --def $(ECO_RESULTS)/6_final.def \
+		--report build/em/rail_moves.rpt --moves $(RAIL_MOVES)
+	if [ $$(wc -l < $(RAIL_MOVES)) -gt 1 ]; then \
+		cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_rail_from.odb && \
+		ECO_FROM=$(abspath $(ECO_RESULTS))/6_0_rail_from.odb ECO_RAIL_MOVES=$(CURDIR)/$(RAIL_MOVES) $(ECO_ENV) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_rail && \
+		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+		$(ECO_ORFS) do-6_report do-gds; \
+	fi
 
 # Model and bench
 model:

@@ -1407,6 +1407,19 @@ from -0.047 to +0.145 ns on its estimate, and it ended at +0.076 ns once
 routed. The result is the flow variant ``base_eco``, streamed to GDS as the
 finish stage does. Sign-off and the project's own checks judge that variant.
 
+The stage then takes sign-off's power of the repaired block
+(``signoff run --only power``) and runs the rail check on it with
+``--moves`` (see Rail current density). For each stretch of Metal1 rail over
+its limit, the check lists the cells with the most current, until the rest
+of the stretch's current is at most 85% of the limit. If it lists any, the
+repair runs again from the repaired block, and its first round moves each
+listed cell one row away from that rail, to the side of the cell that the
+rail is not on, before the legalization; the cell's nets are then routed
+again with the round's others. A stretch between a rail's end at a macro and
+the first via stack of its net can be 58 um long, and two large clock
+buffers of one gated tree there took one such stretch to 1.011 times its
+limit in run r24.
+
 Note that the router's clean-up passes also touch nets that were not changed,
 clock trunk nets among them, so the trunk is routed again on its own layers
 (see Clock tree, Routing) and its rule is checked on the repaired block.

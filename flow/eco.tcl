@@ -304,6 +304,48 @@ proc route_eco { block route_args } {
   error "Detailed routing failed after $pass passes"
 }
 
+# Move the cells that scripts/rail_check.py --moves lists one row away from
+# the Metal1 rail whose span between two via stacks, or from a rail end to
+# its stack, carries more than its current limit. The round's legalization
+# then puts each on the nearest free site of that row, in the row's
+# orientation, and its nets are routed again.
+proc move_rail_cells { block } {
+  if {![info exists ::env(ECO_RAIL_MOVES)] || $::env(ECO_RAIL_MOVES) eq ""} {
+    return
+  }
+  set in [open $::env(ECO_RAIL_MOVES)]
+  set lines [lrange [split [string trim [read $in]] \n] 1 end]
+  close $in
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  foreach line $lines {
+    lassign [split $line \t] name direction current
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "rail move: no instance $name"
+    }
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    if {$direction eq "up"} {
+      set y [expr {$y + $height}]
+    } elseif {$direction eq "down"} {
+      set y [expr {$y - $height}]
+    } else {
+      error "rail move: direction $direction of $name is neither up nor down"
+    }
+    if {![dict exists $orients $y]} {
+      error "rail move: no row at [ord::dbu_to_microns $y] um for $name"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
+    puts "Rail move: $name ($current uA) one row $direction, to [ord::dbu_to_microns $y] um"
+  }
+  puts "Rail moves: [llength $lines] cells"
+}
+
 proc repair_round { block round route_args } {
   # Record pins and places
   set places {}
@@ -343,7 +385,12 @@ proc repair_round { block round route_args } {
   report_worst_slack -min
   report_worst_slack -max
 
-  # Legalize only new and resized cells
+  # Cells off the rails over their current limit, in the first round
+  if {$round == 1} {
+    move_rail_cells $block
+  }
+
+  # Legalize only new, resized and moved cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -19,6 +19,10 @@ RAIL_LAYER = "Metal1"
 POWER_COLUMNS = ["instance", "cell", "total_w"]
 WORST_SHOWN = 20
 
+# With --moves, the cells to take off each span over the limit, largest first,
+# until the span's current is at most this share of the limit
+MOVE_TARGET = 0.85
+
 
 # Read the supply voltage of the power figures
 # The per-instance table carries no corner, so take it from sign-off's power
@@ -138,6 +142,9 @@ def main():
     kit_arguments(parser)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--report", type=Path, default=root / "build/em/rail_check.rpt")
+    parser.add_argument("--moves", type=Path,
+                        help="write the cells to move off the spans over the limit, one row away from the rail, "
+                             "and pass when that list is written")
     options = parser.parse_args()
 
     report = Report("rail_check", options.report)
@@ -270,7 +277,7 @@ def check(options, say):
                          f"of the power table not in the DEF, such as {(only_layout + only_power)[0]}")
     supply_pins = {net: set(wildcards[net]) for net in nets}
     macro_count, macro_mw, idle, placed_count = 0, 0.0, 0, 0
-    unplaced, bottom_net = [], defaultdict(set)
+    unplaced, bottom_net, away = [], defaultdict(set), {}
     largest = (0.0, None)
     for instance, master, at, orientation in cells:
         name = instance.replace("\\", "")
@@ -315,6 +322,7 @@ def check(options, say):
                 unplaced.append(f"{name} has no {net} rail under it at y {y / units:g}")
                 continue
             rail["loads"].append((box[0], box[2], current, name))
+            away[(name, net)] = "up" if boundaries[y] == "bottom" else "down"
         placed_count += 1
     mixed = {orientation: sorted(found) for orientation, found in bottom_net.items() if len(found) > 1}
     if mixed:
@@ -402,11 +410,47 @@ def check(options, say):
             + ", ".join(f"{name} {current * 1e3:.1f}" for _, current, name in biggest))
     say("Stacks um is the distance between the span's two stacks, or with e from a rail end to its one stack.")
     say()
+    if options.moves:
+        write_moves(options.moves, over, away, units, say)
+        return True
     if over:
         say(f"rail_check: FAIL: {len(over)} of {len(spans)} spans are over the limit")
         return False
     say(f"rail_check: PASS, worst ratio {worst['ratio']:.3f}")
     return True
+
+
+# Take the largest cells off each span over the limit until the rest is at
+# most MOVE_TARGET of it. A span's worst segment carries at most the span's
+# whole current, so the whole current is held to the target. Each cell moves
+# one row away from the span's rail, to the side of the cell that the rail
+# is not on.
+def write_moves(path, over, away, units, say):
+    moves = {}
+    for span in sorted(over, key=lambda span: -span["ratio"]):
+        rail = span["rail"]
+        cells = defaultdict(float)
+        for _, current, name in span["loads"]:
+            cells[name] += current
+        left = sum(cells.values())
+        for name, current in sorted(cells.items(), key=lambda item: -item[1]):
+            if left <= MOVE_TARGET * span["limit"]:
+                break
+            if name in moves:
+                left -= current
+                continue
+            moves[name] = (away[(name, rail["net"])], current, rail["net"], rail["y"] / units,
+                           span["left"] / units, span["right"] / units)
+            left -= current
+        if left > MOVE_TARGET * span["limit"]:
+            raise CheckError(f"the {rail['net']} span at y {rail['y'] / units:g} um stays over "
+                             f"{MOVE_TARGET} of its limit with every cell moved")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with path.open("w") as out:
+        out.write("instance\tdirection\tcurrent_ua\tnet\trail_y_um\tspan_from_um\tspan_to_um\n")
+        for name, (direction, current, net, y, left, right) in sorted(moves.items()):
+            out.write(f"{name}\t{direction}\t{current * 1e3:.1f}\t{net}\t{y:.2f}\t{left:.2f}\t{right:.2f}\n")
+    say(f"rail_check: {len(moves)} cells to move off {len(over)} spans over the limit, written to {path}")
 
 
 if __name__ == "__main__":
