@@ -1414,8 +1414,12 @@ its limit, the check lists the cells with the most current, until the rest
 of the stretch's current is at most 85% of the limit. If it lists any, the
 repair runs again from the repaired block, and its first round moves each
 listed cell one row away from that rail, to the side of the cell that the
-rail is not on, before the legalization; the cell's nets are then routed
-again with the round's others. A stretch between a rail's end at a macro and
+rail is not on, at the site nearest its x that overlaps only placed signal
+cells. The moved cell is held there while the legalization moves those cells
+aside, and the nets of every moved cell are routed again with the round's
+others. Left to the legalizer, a moved cell went back to the site that it had
+just freed, and in run r24 the nearest free site of the row below was 160 um
+away. A stretch between a rail's end at a macro and
 the first via stack of its net can be 58 um long, and two large clock
 buffers of one gated tree there took one such stretch to 1.011 times its
 limit in run r24.

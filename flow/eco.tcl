@@ -306,9 +306,65 @@ proc route_eco { block route_args } {
 
 # Move the cells that scripts/rail_check.py --moves lists one row away from
 # the Metal1 rail whose span between two via stacks, or from a rail end to
-# its stack, carries more than its current limit. The round's legalization
-# then puts each on the nearest free site of that row, in the row's
-# orientation, and its nets are routed again.
+# its stack, carries more than its current limit. Each cell goes to the same
+# x in the row on the side of the cell that the rail is not on, snapped to
+# the nearest site there that overlaps only movable signal cells, and is held
+# there while the round's legalization moves those cells aside. (Left to the
+# legalizer, a moved cell went back to the site that it had just freed, and
+# the nearest free site of the dense row was 160 um away.)
+proc movable_cell { inst } {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc rail_spot { block row width x } {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set low_y [$box yMin]
+  set high_y [$box yMax]
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set other [$inst getBBox]
+    if {[$other yMin] < $high_y && [$other yMax] > $low_y && abs([$other xMin] - $x) < 100 * $site} {
+      lappend near [list [$other xMin] [$other xMax] $inst [movable_cell $inst]]
+    }
+  }
+  set last [expr {([$box xMax] - $width - [$box xMin]) / $site}]
+  set start [expr {min(max(($x - [$box xMin]) / $site, 0), $last)}]
+  for {set step 0} {$step < 80} {incr step} {
+    foreach index [list [expr {$start - $step}] [expr {$start + $step}]] {
+      if {$index < 0 || $index > $last} continue
+      set low [expr {[$box xMin] + $index * $site}]
+      set high [expr {$low + $width}]
+      set displaced {}
+      set clear 1
+      foreach entry $near {
+        lassign $entry from to inst movable
+        if {$from < $high && $to > $low} {
+          if {!$movable} {
+            set clear 0
+            break
+          }
+          lappend displaced $inst
+        }
+      }
+      if {$clear} {
+        return [list $low $displaced]
+      }
+    }
+  }
+  return ""
+}
+
 proc move_rail_cells { block } {
   if {![info exists ::env(ECO_RAIL_MOVES)] || $::env(ECO_RAIL_MOVES) eq ""} {
     return
@@ -316,32 +372,43 @@ proc move_rail_cells { block } {
   set in [open $::env(ECO_RAIL_MOVES)]
   set lines [lrange [split [string trim [read $in]] \n] 1 end]
   close $in
-  set orients {}
-  foreach row [$block getRows] {
-    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
-  }
   foreach line $lines {
     lassign [split $line \t] name direction current
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "rail move: no instance $name"
     }
-    set height [[$inst getMaster] getHeight]
+    set master [$inst getMaster]
     lassign [$inst getLocation] x y
     if {$direction eq "up"} {
-      set y [expr {$y + $height}]
+      set y [expr {$y + [$master getHeight]}]
     } elseif {$direction eq "down"} {
-      set y [expr {$y - $height}]
+      set y [expr {$y - [$master getHeight]}]
     } else {
       error "rail move: direction $direction of $name is neither up nor down"
     }
-    if {![dict exists $orients $y]} {
-      error "rail move: no row at [ord::dbu_to_microns $y] um for $name"
+
+    # The rows are cut at the macros, so several can stand at one height
+    set best ""
+    foreach row [$block getRows] {
+      if {[$row getBBox] eq "NULL" || [[$row getBBox] yMin] != $y} continue
+      set spot [rail_spot $block $row [$master getWidth] $x]
+      if {$spot ne "" && ($best eq "" || abs([lindex $spot 0] - $x) < abs([lindex $best 0] - $x))} {
+        set best [concat $spot [list $row]]
+      }
     }
-    $inst setPlacementStatus PLACED
-    $inst setOrient [dict get $orients $y]
+    if {$best eq ""} {
+      error "rail move: no spot in a row at [ord::dbu_to_microns $y] um for $name"
+    }
+    lassign $best x displaced row
+    $inst setOrient [$row getOrient]
     $inst setLocation $x $y
-    puts "Rail move: $name ($current uA) one row $direction, to [ord::dbu_to_microns $y] um"
+    $inst setPlacementStatus PLACED
+    lappend ::rail_moved $inst
+    foreach other $displaced {
+      lappend ::rail_displaced $other
+    }
+    puts "Rail move: $name ($current uA) one row $direction, to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, [llength $displaced] cells to move aside"
   }
   puts "Rail moves: [llength $lines] cells"
 }
@@ -386,16 +453,18 @@ proc repair_round { block round route_args } {
   report_worst_slack -max
 
   # Cells off the rails over their current limit, in the first round
+  set ::rail_moved {}
+  set ::rail_displaced {}
   if {$round == 1} {
     move_rail_cells $block
   }
 
-  # Legalize only new, resized and moved cells
+  # Legalize only new and resized cells, and those that a moved cell displaced
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[dict get $places $name] eq [instance_place $inst]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name] || $inst in $::rail_displaced} continue
+    if {[dict get $places $name] eq [instance_place $inst] || $inst in $::rail_moved} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
