@@ -465,9 +465,9 @@ Note the following limits of the models:
   stage since run r23 (tck's buffer had stood 660 um from its pin in run
   r21), so the model no longer lumps a long port net into a pin (run r19
   had 238 fF at ``rst_n`` and read it 58 ps and 52 ps away from the block).
-  In run r23 the model reads 37 ps more hold slack than the block at
-  ``bsr_mode`` and ``bsr_shift`` at the slow corner, from the single
-  clock-to-output table above, and every port agrees within 50 ps.
+  In run r24 the model reads 14 ps more hold slack than the block at
+  ``bsr_mode`` at the slow corner, from the single clock-to-output table
+  above, and every port agrees within 50 ps.
 * Only the functional mode is modelled. Scan shift and memory BIST are
   timed on the block with ``chnl_top_shift.sdc`` and ``chnl_top_mbist.sdc``.
 * ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the

@@ -606,15 +606,18 @@ lower than at the peak:
        buffers)
      - 40.62 mW
      - 119.43 mW
+   * - r24 (release 1.3: the TAP change and the rail pass)
+     - 41.03 mW
+     - 119.51 mW
 
-At the peak (run r23) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
+At the peak (run r24) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
 four history memories of the filter bank, which are read and written in
-every cycle while samples stream. The flops draw 42.30 mW, the clock tree
-16.62 mW and the other logic 22.92 mW. The stream, tone and FIR
+every cycle while samples stream. The flops draw 42.32 mW, the clock tree
+16.88 mW and the other logic 22.72 mW. The stream, tone and FIR
 gates are open in 87 to 100% of the peak's cycles, so the gates save little
 there (Register activity). Gating every group that the table below still
-finds above break-even would save an estimated 4.55 mW for
-0.45 mW of gates in run r23, so gating alone can reach about 115.3 mW. The
+finds above break-even would save an estimated 4.63 mW for
+0.45 mW of gates in run r24, so gating alone can reach about 115.3 mW. The
 aim of at most 53 mW, set against the whole-run figure, is out of reach at
 the peak, because the memories' accesses and the datapath's own switching
 make up most of the power.
@@ -1331,6 +1334,10 @@ parasitics of the final layout:
      - ``flow/layer_rc.tcl``
      - +0.106 ns
      - +0.448 ns (-0.027 to +1.071)
+   * - r24
+     - ``flow/layer_rc.tcl``
+     - -0.239 ns
+     - +0.387 ns (+0.023 to +0.807)
 
 With the layer RC corrected, the worst endpoint correlates: run r19 read
 +0.127 ns at global route and +0.172 ns after detailed routing, before the
@@ -1375,6 +1382,12 @@ In run r23 the flow's repair after global route ended at +0.151 ns, but
 ``make setup-correlation`` reads the saved global-route database at
 +0.106 ns, and sign-off at +0.205 ns. The 100 worst endpoints read 0.448 ns
 worse at global route on average (runs/r23_setup_correlation.rst).
+
+In run r24 the flow's repair after global route ended at -0.230 ns with two
+endpoints under its margin, ``make setup-correlation`` reads the saved
+global-route database at -0.239 ns (``u_pfb.part_low_im[39]``), and
+sign-off at +0.179 ns. The 100 worst endpoints read 0.387 ns worse at
+global route on average (runs/r24_setup_correlation.rst).
 
 Post-route repair
 -----------------

@@ -713,7 +713,7 @@ one clk edge early after every reset and BIST. The check of the edge at which
 ``s_cfg_tready`` rises after ``rst_n`` (How a case is played) catches it in
 the ``early_cfg`` run, and the draw then passes at 90.0% over all modules
 (27 of 30) and 95% in control logic (19 of 20), with survivors 19, 26, 31
-and 91.
+and 91, in release 1.3's run r24 too.
 
 .. list-table::
    :header-rows: 1

@@ -198,6 +198,15 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 926,190 cells, 595,446 macros
+   * - :doc:`r24_tap_1149_rail_pass_release`
+     - b4f5912, then 71356bc
+     - release run: clean clone of b4f5912 to GDS, repair and sign-off (views and rail check fail), then the rail pass and views of 71356bc on that build, whole sign-off, every own check and the release run pass
+     - +0.179 (sign-off, slow)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 925,077 cells, 595,446 macros
 
 RTL freeze
 ----------
@@ -211,3 +220,10 @@ message.
 Commit da7cd05 changed rtl/ after the freeze, for the clock gates of release
 1.2. Its reason, named in its message, is run r17's register activity table
 (``make activity-table``), which found the gated groups idle in most cycles.
+
+Commit b4f5912 changed rtl/ after the freeze, for release 1.3: the TAP's
+instruction and MBIST_CTRL load at the IEEE 1149.1 falling edges, ``trst_n``
+resets the TAP directly, and STATUS bit 3 reads zero in reset. Its reasons,
+named in its message, are failing tests: with the bench checks added in that
+commit, the previous RTL fails the ``tap``, ``reset_sweep``, ``both_resets``
+and ``trst`` runs.
