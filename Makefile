@@ -11,7 +11,7 @@ RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(F
 REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
-	scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk trunk-tracks check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
+	ci-sources ci-placed scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk trunk-tracks check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
 	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table \
 	setup-correlation
 
@@ -113,9 +113,17 @@ stream-gate-proof:
 bench:
 	signoff run signoff/chnl.toml --only lock,design,bench,mutants,coverage -j 8
 
-# Every step runs even after a failure, and any failure fails the target
+# Every step runs even after a failure, and any failure fails the target.
+# The checks on the sources and those on the placed block run side by side,
+# each group in order.
 ci:
-	$(MAKE) -k model gate-proof swap-proof stream-gate-proof lane-frame-proof bench check-setup check-floorplan paths early
+	$(MAKE) -k -j 2 ci-sources ci-placed
+
+ci-sources:
+	$(MAKE) -k -j 1 model gate-proof swap-proof stream-gate-proof lane-frame-proof bench
+
+ci-placed:
+	$(MAKE) -k -j 1 check-setup check-floorplan paths early
 
 # Own checks on the final layout and netlist, by default the repaired one
 FINAL_VARIANT ?= $(ECO_VARIANT)

@@ -189,7 +189,9 @@ stays shut until sample 0 (`make stream-gate-proof`), the proof that the
 tone schedule's lane frame needs no reset (`make lane-frame-proof`), `signoff run
 signoff/chnl.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its
 constraint, legality and supply checks, the floorplan check, the named-path
-report and `signoff run --early` on the placed database.
+report and `signoff run --early` on the placed database. The checks on the
+sources and those on the placed block run side by side, each group in order,
+since in order they took 1,194 s of the 20 minutes that CI allows.
 
     make signoff
 
