@@ -47,8 +47,9 @@ passed; not applicable: frozen, rebuilt, levels, faults, record`, every own
 check passed, and `signoff run signoff/chnl.toml --release` ended `SIGNOFF
 PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 Release 1.3 is signed off. Its flow was not run from a clean clone in one
-call: the stages before the rail pass are those of commit b4f5912, which the
-later commits leave as they were, and the rail pass ran on that build. The
+call: the stages before the rail pass are those of commit b4f5912 (the later
+commits change them only by hooks that act on a list of rail moves, which the
+first repair does not have), and the rail pass ran on that build. The
 bench and document commits after b4f5912 (a4b1365, c7bbf5b) were in the
 sign-off runs on the final layout.
 
