@@ -8,10 +8,9 @@ edge and has its test access on the south edge. Supply enters only through ten
 TopMetal2 pads, the taps of the chip grid. This guide gives what you need to
 place, supply, clock, time and test the four instances.
 
-The figures come from run r21, release 1.2 (see the README), except where a
-paragraph names another run. Run r21 ended SIGNOFF PASS; four of the
-project's own checks failed in it, among them the views check at two ports
-by 1 ps (see Checks below and the README). The
+The figures come from run r25, release 1.3 (see the README), except where a
+paragraph names another run. Run r25 ended SIGNOFF PASS, and every one of
+the project's own checks passed in it. The
 included tables are generated from the final database and the sign-off outputs
 and say in their first lines what they were made from. After a new run, renew
 them all with ``make integration-figures RUN=NAME``.
@@ -49,11 +48,7 @@ which holds all ten pads at the ideal supply:
 .. include:: supply_taps.rst
 
 The picture (``make ir-map``) shows the worst drop in every 5 um square, the
-macros in grey and the pads in black. In run r12 the drop was largest at the
-east edge beside ``sine_ram``, far from the north pads. In run r21, at the
-peak window's power, the worst drop on both rails is at the west edge's
-history memory ``hist_ram_0`` (50, 927 um on VSS), the farthest macro from
-the pads.
+macros in grey and the pads in black.
 
 IR budget
 ~~~~~~~~~
@@ -71,13 +66,7 @@ Power
 
 The power of one instance over the peak workload (specification, Power),
 taken from sign-off's per-instance power at the typical corner, splits as
-follows (``make power-split``). Earlier runs measured it over the whole
-workload run, three quarters of which is configuration. In run r12,
-whose clock tree was built of ``sg13g2_buf_16`` throughout, the tree took
-49.4 of 96.7 mW. With the tree sized for its loads (specification, Clock tree)
-it took 19.5 of 66.5 mW in run r17. With five clock gates and no dummy
-loads in the tree (specification, Power) it took 10.8 of 41.0 mW in run
-r19. Over the peak window the tree takes 16.8 of 119.6 mW in run r21.
+follows (``make power-split``).
 
 .. include:: power_split.rst
 
@@ -403,18 +392,16 @@ on data) gives on the full layout. Your timer drives the model's pin as one
 lump of the pin's capacitance, so each load of a port's net gets the block's
 arrival there less that lumped driver's as the wire's delay, and the block's
 slew (``flow/port_slews.tcl``): on a long port net the arcs would otherwise
-read the wire from an ideal ramp at the pin, as at ``tck`` in run r21, whose
-buffer stands 660 um from its pin (13 ps more latency in every ``tck`` arc
-at the slow corner).
+read the wire from an ideal ramp at the pin.
 
 The setup and hold values carry the block's own 5% OCV. ``write_timing_model``
 sets the SDC's derates aside while it measures, so the view script measures
 every setup and hold value again on the block with the derates of 0.95 early
 and 1.05 late on cell and net delays, and writes these values in place of the
 nominal ones. The script stops if its nominal measurement differs from
-``write_timing_model`` by more than 2 ps. In run r19 the derates add up to
-0.270 ns of setup and 0.228 ns of hold at an input at the slow corner, and
-0.107 ns and 0.095 ns at the fast corner.
+``write_timing_model`` by more than 2 ps. In run r25 the derates add up to
+0.259 ns of setup and 0.192 ns of hold at an input at the slow corner, and
+0.107 ns and 0.079 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -458,16 +445,10 @@ Note the following limits of the models:
   clock or data edge at the block's pins is not reflected.
 * ``write_timing_model`` keeps one delay for each clock-to-output arc, from
   the latest path, so a hold check on an output can read more slack at the
-  top than on the block (44 ps on ``bsr_capture`` at the slow corner in run
-  r17, 73 ps in run r18, where the ``nor2b`` in front of the output buffer
-  had a 1.04 ns slew on its ``test_mode`` input).
-* Every port's buffer stands beside its pin, held there through the tree
-  stage since run r23 (tck's buffer had stood 660 um from its pin in run
-  r21), so the model no longer lumps a long port net into a pin (run r19
-  had 238 fF at ``rst_n`` and read it 58 ps and 52 ps away from the block).
-  In run r24 the model reads 14 ps more hold slack than the block at
-  ``bsr_mode`` at the slow corner, from the single clock-to-output table
-  above, and every port agrees within 50 ps.
+  top than on the block: 14 ps at ``bsr_mode`` at the slow corner in run
+  r25.
+* Every port's buffer stands beside its pin (``make check-port-buffers``),
+  so the model lumps no long port net into a pin.
 * Only the functional mode is modelled. Scan shift and memory BIST are
   timed on the block with ``chnl_top_shift.sdc`` and ``chnl_top_mbist.sdc``.
 * ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the
@@ -480,8 +461,8 @@ Each SDC is written by ``write_sdc`` after the parasitics of both corners and
 the mode's constraints are read. It sources nothing and names no file. The
 port delays count from the mean clock arrival at the block's registers, so
 each one keeps ``-reference_pin`` on the register that lies nearest that mean
-at both corners (for ``clk``, ``u_tone.state_ram.rd_data[16]$_DFFE_PP_/CLK``
-in the last build). You can read these files only with the block's netlist.
+at both corners (for ``clk``, ``u_tone.u_schedule.age[5]$_DFFE_PN0P_/CLK``
+in run r25). You can read these files only with the block's netlist.
 ``scripts/check_view_sdc.tcl`` holds each one to constraint commands and
 object queries, without variables or a path into this repository, the kit or
 ``/opt``.
@@ -513,27 +494,26 @@ that is timed on one side only fails.
    * - Corner
      - Ports that agree
      - Largest difference, model minus block (ns)
-     - Nominal setup and hold values, largest difference (ns)
    * - slow_1p08V_125C
      - 128 of 128
-     - -0.044 (setup at ``rst_n``)
-     - 0.226 (``s_cfg_tdata[28]``), 72 ports fail
+     - +0.014 (hold at ``bsr_mode``)
    * - fast_1p32V_m40C
      - 128 of 128
-     - -0.025 (setup at ``rst_n``)
-     - 0.093 (``s_cfg_tdata[28]``), 67 ports fail
+     - +0.003 (hold at ``bsr_mode``)
 
-The table is from the views of run r12 (variant ``base_eco``). The last column
-shows the same check on the models as ``write_timing_model`` writes them,
-without the derates in their setup and hold values. On the tone outputs and
-the converter and configuration inputs the differences are 4 ps or less.
+The table is from the views of run r25 (variant ``base_eco``). The
+differences at the boundary register's controls come from the single
+clock-to-output table (Timing models); on the tone outputs and the
+converter and configuration inputs they are 1 ps or less. The models as
+``write_timing_model`` writes them, without the derates in their setup and
+hold values, fail this check: in run r12 72 ports at the slow corner and 67
+at the fast corner, by up to 0.226 ns at ``s_cfg_tdata[28]``.
 
 What the abstract and the timing model leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views come from OpenROAD's ``write_abstract_lef`` and
-``write_timing_model``. Both were run on the run r10 database (the timing model
-in the func mode at the slow corner), and their output lacks the following.
+``write_timing_model``, and their output lacks the following.
 
 * The abstract has no antenna data on its pins (no ANTENNAGATEAREA or
   ANTENNADIFFAREA), so the chip's antenna check must look into the block

@@ -584,7 +584,7 @@ are judged at the window's power.
 
 The workload run spends 76% of its cycles on configuration before the samples
 stream, with the filter bank, the FFT and the FIR's sums gated off. Averaged
-over the whole run, as releases 1.1 and 1.2 first measured it, power is far
+over the whole run, as release 1.1 measured it, power is far
 lower than at the peak:
 
 .. list-table::
@@ -596,34 +596,25 @@ lower than at the peak:
    * - r17 (release 1.1, no clock gates but the tone engine's)
      - 66.53 mW
      - not measured
-   * - r19 (five clock gates, gated trunks)
-     - 40.96 mW
-     - 120.00 mW
-   * - r21 (release 1.2: gate copies at the taps, the peak grid)
-     - 40.72 mW
-     - 119.64 mW
-   * - r23 (release 1.2 from a clean build: rows at the taps, held port
-       buffers)
-     - 40.62 mW
-     - 119.43 mW
-   * - r24 (release 1.3: the TAP change and the rail pass)
+   * - r25 (release 1.3)
      - 41.03 mW
      - 119.51 mW
 
-At the peak (run r24) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
+At the peak (run r25) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
 four history memories of the filter bank, which are read and written in
 every cycle while samples stream. The flops draw 42.32 mW, the clock tree
 16.88 mW and the other logic 22.72 mW. The stream, tone and FIR
 gates are open in 87 to 100% of the peak's cycles, so the gates save little
 there (Register activity). Gating every group that the table below still
 finds above break-even would save an estimated 4.63 mW for
-0.45 mW of gates in run r24, so gating alone can reach about 115.3 mW. The
+0.45 mW of gates in run r25, so gating alone can reach about 115.3 mW. The
 aim of at most 53 mW, set against the whole-run figure, is out of reach at
 the peak, because the memories' accesses and the datapath's own switching
 make up most of the power.
 
-The split by part and by unit comes from sign-off's per-instance power of
-run r20 over the peak window (``make power-split RUN=r20``). Flops, macros and the clock gate keep
+The split by part and by unit comes from sign-off's per-instance power
+over the peak window of the run that its first lines name (``make
+power-split RUN=NAME``). Flops, macros and the clock gate keep
 their hierarchy in the flat instance names. Every other cell is counted with
 the unit that most of the nearest flops, macros or output ports on its outputs
 belong to, found by walking back through the nets of the final DEF. The split
@@ -635,7 +626,7 @@ Register activity
 ~~~~~~~~~~~~~~~~~
 
 The table below shows where the clock edges go. You make it with
-``make activity-table RUN=r20``. The RTL and the testbench are simulated with
+``make activity-table RUN=NAME``. The RTL and the testbench are simulated with
 Verilator in the bench's workload run (full-scale noise, all tones on, tap
 reloads while the samples stream), with the kit's Verilog models for the SRAM
 macros and the clock gate. Yosys lists the register bits of the RTL, and a
@@ -647,22 +638,21 @@ the bench prints (Power). Only the peak shares enter the verdicts, because
 continuous streaming is the block's normal operation.
 The shares come from the RTL simulation that the table's header names (the
 workload run at seed 1), not from a flow run. The energies come from the
-final netlist and the power split of run r19. The gating plan was made on the
+final netlist and the power split of the run that the table's header names. The gating plan was made on the
 same table from run r17's netlist and power split, before the gates
 existed (commit 568b7e3 holds it); the table here is that of the gated
 block.
 
 The break-even compares the energy of the edges that a gate would remove
 with the gate's own energy, both from the typical Liberty at 0.1 ns clock
-slew. An edge at a flop that holds its value costs 0.0211 pJ at the clock pin
-(run r17's mix of sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2). The clk leaf buffers
-of run r17 draw 17.10 mW for 6,317 flops, which is another 0.0197 pJ per flop
-and cycle, so an idle flop could save 0.0408 pJ a cycle. One sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops)
-costs 0.0290 pJ a cycle. A gate for 32 flops therefore paid for itself once
-the flops hold their value in more than 0.0290 / (32 x 0.0408) = 2.2% of the
-cycles. Over the peak window of run r21 the clk leaf buffers draw
-15.11 mW for 1,422 buffers, 0.0174 pJ per flop and cycle, so the
-break-even is 0.0290 / (32 x 0.0385) = 2.4%.
+slew. An edge at a flop that holds its value costs its clock pin's energy,
+and the clk leaf buffers add their power over the flops; one
+sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops) costs the gate's
+clock pin and its gated output in every cycle. The table's first lines give
+each of these energies for the run that it names. With those of run r25
+(0.0211 pJ at the pin, 0.0177 pJ of leaf share, 0.0290 pJ for the gate), a
+gate for 32 flops pays for itself once the flops hold their value in more
+than 0.0290 / (32 x 0.0388) = 2.3% of the cycles.
 
 Note the following when you read the verdicts:
 
@@ -675,8 +665,8 @@ Note the following when you read the verdicts:
   ``u_tone`` groups behind it see every edge there. Their savings are counted
   against that open share.
 * The groups in the tck domain are costed at 20 MHz.
-* The RTL holds 6,552 register bits, while synthesis keeps 6,314 flops in run
-  r21. The groups are counted in RTL bits.
+* The groups are counted in RTL bits, which outnumber the netlist's flops
+  (both counts are in the table's first lines).
 
 .. include:: register_activity.rst
 
@@ -685,8 +675,8 @@ Clock gates
 
 Every gate is a ``chnl_clock_gate`` (``sg13g2_slgcp_1``), and ``test_mode``
 opens each of them, as it did the tone engine's. Each enable is the group's
-existing load condition, described with its unit. The open shares are those
-of the table above (workload run, seed 1, whole run and peak window).
+existing load condition, described with its unit. The flops behind each gate
+and its open shares are in the table above.
 
 .. list-table::
    :header-rows: 1
@@ -694,47 +684,34 @@ of the table above (workload run, seed 1, whole run and peak window).
    * - Gate
      - Group
      - Enable
-     - Flops (run r21)
-     - Open, run / peak
    * - ``u_tone.u_clock_gate``
      - tone engine datapath (release 1.1's gate)
      - a tone on, words in the pipeline, a write waiting, BIST (Tone engine)
-     - 1,584
-     - 99.3% / 100.0%
    * - ``u_tone.u_fir.u_clock_gate``
      - FIR coefficient bank and partial sums
      - the tone gate's enable and a product in the last lane stage or a
        coefficient load
-     - 688
-     - 19.9% / 87.4%
    * - ``u_stream_gate``
      - filter bank pipeline and the whole FFT
      - ``running``: from the cycle after sample 0 (Filter bank)
-     - 2,380
-     - 23.7% / 100.0%
    * - ``u_cfg.u_clock_gate``
      - parser item registers and tap write pipeline
      - a word accepted, or a tap write or swap in the pipeline
        (Configuration timing)
-     - 472
-     - 11.6% / 31.9%
    * - ``u_mbist.u_clock_gate``
      - MBIST march, bus, results and the ten collars
      - the synchronized run request, and 15 cycles after it and after reset
        (Memory BIST)
-     - 457
-     - 0.5% / 0.0%
 
 Where each gate stands in the tree and how the balance treats it is in
 Clock tree (Clock gates). Equivalence, the RTL match and sign-off's setup
-and hold checks at each copy's enable pin judge every gate (run r21:
-equiv, rtl and slack pass).
+and hold checks at each copy's enable pin judge every gate (all three pass in
+run r25).
 
-The table above still finds 27 groups above break-even at the peak, 3,050
-flops, for an estimated 4.58 mW against 0.45 mW of gates, most of it behind
-the tone engine's gates (the mixers 1.08 mW, the NCO 0.76 mW, the FIR
-coefficient bank 0.59 mW) and in the memories' read-data capture registers.
-They are not gated in release 1.2.
+Most of the saving that the table above still finds at the peak lies behind
+the tone engine's gates (the mixers 1.09 mW, the NCO 0.76 mW, the FIR
+coefficient bank 0.60 mW) and in the memories' read-data capture registers.
+These groups are not gated in release 1.3.
 
 Clock tree
 ----------
@@ -1326,15 +1303,7 @@ parasitics of the final layout:
      - trial copy of ``flow/layer_rc.tcl``
      - +0.124 ns
      - +0.413 ns (-0.063 to +0.831)
-   * - r21
-     - ``flow/layer_rc.tcl``
-     - +0.104 ns
-     - +0.342 ns (-0.012 to +0.789)
-   * - r23
-     - ``flow/layer_rc.tcl``
-     - +0.106 ns
-     - +0.448 ns (-0.027 to +1.071)
-   * - r24
+   * - r25 (release 1.3)
      - ``flow/layer_rc.tcl``
      - -0.239 ns
      - +0.387 ns (+0.023 to +0.807)
@@ -1373,21 +1342,10 @@ would shorten them (a grid set in the database was not tried). The
 criterion of +0.15 ns at global route is therefore still not a measure of
 sign-off's margin, and the tables stay open (see the README).
 
-In run r21 the repair after global route reached +0.104 ns, one endpoint
-below its aim (``u_pfb.hist_ram_0.rd_data[5]``), which sign-off reads at
-+0.254 ns. The 100 worst endpoints read 0.342 ns worse at global route on
-average (runs/r21_setup_correlation.rst).
-
-In run r23 the flow's repair after global route ended at +0.151 ns, but
-``make setup-correlation`` reads the saved global-route database at
-+0.106 ns, and sign-off at +0.205 ns. The 100 worst endpoints read 0.448 ns
-worse at global route on average (runs/r23_setup_correlation.rst).
-
-In run r24 the flow's repair after global route ended at -0.230 ns with two
+In run r25 the flow's repair after global route ended at -0.230 ns with two
 endpoints under its margin, ``make setup-correlation`` reads the saved
 global-route database at -0.239 ns (``u_pfb.part_low_im[39]``), and
-sign-off at +0.179 ns. The 100 worst endpoints read 0.387 ns worse at
-global route on average (runs/r24_setup_correlation.rst).
+sign-off at +0.179 ns (runs/r25_setup_correlation.rst).
 
 Post-route repair
 -----------------
@@ -1429,13 +1387,12 @@ repair runs again from the repaired block, and its first round moves each
 listed cell one row away from that rail, to the side of the cell that the
 rail is not on, at the site nearest its x that overlaps only placed signal
 cells. The moved cell is held there while the legalization moves those cells
-aside, and the nets of every moved cell are routed again with the round's
-others. Left to the legalizer, a moved cell went back to the site that it had
-just freed, and in run r24 the nearest free site of the row below was 160 um
-away. A stretch between a rail's end at a macro and
-the first via stack of its net can be 58 um long, and two large clock
-buffers of one gated tree there took one such stretch to 1.011 times its
-limit in run r24.
+aside, since the legalizer would otherwise put it back on the site that it
+has just freed, and the nets of every moved cell are routed again with the
+round's others. A stretch between a rail's end at a macro and the first via
+stack of its net can be 58 um long: in run r25 two large clock buffers of
+one gated tree took one such stretch to 1.011 times its limit after the
+first repair, and the rail pass moved one of them.
 
 Note that the router's clean-up passes also touch nets that were not changed,
 clock trunk nets among them, so the trunk is routed again on its own layers

@@ -686,7 +686,7 @@ gates, ``signoff run --only mutants`` passes at 93.3% over all modules (28 of
        counts 26 as a survivor.
      - survives, caught by ``make stream-gate-proof``
 
-In release 1.2's run r21 the draw passes at 90.0% over all modules (27 of
+In release 1.3's run r25 the draw passes at 90.0% over all modules (27 of
 30) and 95% in control logic (19 of 20), with survivors 19, 26, 31 and 91.
 Mutant 31 removes the reset of ``u_tone.u_schedule.lane_frame``
 (``rtl/chnl_tone_schedule.sv``). The register feeds only the history read
@@ -703,17 +703,13 @@ enabled history read the same address as the register itself, with every
 input of the schedule free (abc pdr, under a second). Without the read
 enable in the property, the proof fails at step 0. Sign-off's own
 equivalence attempt on mutant 31 stops at its time limit, so it still counts
-as a survivor. Release 1.2's run r23 draws the same four survivors, at
-90.0% over all modules and 95% in control logic.
+as a survivor.
 
-The TAP and BIST status change of commit b4f5912 changes the draw. On that
-RTL the draw left mutant 24 besides the four: the synchronous clear of the
-first stage of ``u_datapath_reset`` stuck at 0, which releases the datapath
-one clk edge early after every reset and BIST. The check of the edge at which
-``s_cfg_tready`` rises after ``rst_n`` (How a case is played) catches it in
-the ``early_cfg`` run, and the draw then passes at 90.0% over all modules
-(27 of 30) and 95% in control logic (19 of 20), with survivors 19, 26, 31
-and 91, in release 1.3's run r24 too.
+Mutant 24 sticks the synchronous clear of the first stage of
+``u_datapath_reset`` at 0, which releases the datapath one clk edge early
+after every reset and BIST. The check of the edge at which ``s_cfg_tready``
+rises after ``rst_n`` (How a case is played) kills it in the ``early_cfg``
+run.
 
 .. list-table::
    :header-rows: 1

@@ -200,7 +200,16 @@ is the standard-cell area that the flow reports, macros included.
      - 926,190 cells, 595,446 macros
    * - :doc:`r24_tap_1149_rail_pass_release`
      - b4f5912, then 71356bc
-     - release run: clean clone of b4f5912 to GDS, repair and sign-off (views and rail check fail), then the rail pass and views of 71356bc on that build, whole sign-off, every own check and the release run pass
+     - clean clone of b4f5912 to GDS, repair and sign-off (views and rail check fail), then the rail pass and views of 71356bc on that build, not in one call; whole sign-off, every own check and the release run pass
+     - +0.179 (sign-off, slow)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 925,077 cells, 595,446 macros
+   * - :doc:`r25_release_1_3_clean_clone`
+     - 1d3d61f
+     - release run: ``make signoff`` on a clean clone in one call, synthesis to GDS, the repair with its rail pass, whole sign-off, views and every own check pass; the release run passes; final DEF equal to run r24's
      - +0.179 (sign-off, slow)
      - 0
      - +0.043 (sign-off, fast)

@@ -10,7 +10,7 @@ hooks.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r24 (the flow's final stage, before the post-route
+The routed block of run r25 (the flow's final stage, before the post-route
 repair): the west macro group (history and taps) and the east group (bin
 buffer and tone engine) stand as turned strips flush with the north edge,
 with the logic between and below them. The cyan bands are the TopMetal1 pad
@@ -18,130 +18,107 @@ straps of the ten supply taps.
 
 ## Release 1.3
 
-Release 1.3 is the head of main that carries this README, built by run r24
-(runs/r24_tap_1149_rail_pass_release.rst). Its RTL is commit b4f5912, which
-mends three defects at the TAP and the BIST status path:
+Release 1.3 is built from commit 1d3d61f by run r25
+(runs/r25_release_1_3_clean_clone.rst): `make signoff SIGNOFF_ARGS=--record`
+in one call on a clean clone of that commit, with an empty build folder and
+the lock beside it, from synthesis to GDS, the repair with its rail pass, the
+whole sign-off, the hand-off views and every own check. Sign-off ended
+`SIGNOFF PASS chnl: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record` and every own check passed; `signoff run signoff/chnl.toml
+--release` on the same build ended `SIGNOFF PASS chnl: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`. Release 1.3 is signed off. The
+commits after 1d3d61f change only the run's record, the generated tables and
+the documents.
+
+Against release 1.2, release 1.3 changes the RTL at the TAP and the BIST
+status path (commit b4f5912):
 
 * the instruction and MBIST_CTRL load at the falling tck edge in Update-IR
   and Update-DR and reset at the falling edge in Test-Logic-Reset, as IEEE
   1149.1 asks, and `bsr_select` and `bsr_mode` change at those edges; a BIST
-  run scanned in while `rst_n` is held no longer starts a pass after the
-  release;
+  run scanned in while `rst_n` is held starts no pass after the release;
 * `trst_n` resets the TAP directly, so that it follows `tms` from the first
   rising tck edge after the release;
 * STATUS bit 3 reads zero while `rst_n` is held, whatever MBIST_CTRL.run is,
   and never rises when `rst_n` is released with run low.
 
-The bench has a check for each, and with it the RTL before commit b4f5912
-fails the `tap`, `reset_sweep`, `both_resets` and `trst` runs.
-
-Run r24 was `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-b4f5912 with an empty build folder and the lock beside it. Its sign-off
-passed, and two own checks failed: the views (`trst_n` now has arcs at both
-tck edges; commit 324f740 measures each input at every edge it is checked
-against) and the rail check (one Metal1 stretch at 1.011 times its limit;
-commits b7e2bd1 and 71356bc add the rail pass to `make eco`). The new steps
-of `make eco` were then run on the same build with commit 71356bc. On their
-result `signoff run signoff/chnl.toml --record` ended `SIGNOFF PASS chnl: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`, every own
-check passed, and `signoff run signoff/chnl.toml --release` ended `SIGNOFF
-PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-Release 1.3 is signed off. Its flow was not run from a clean clone in one
-call: the stages before the rail pass are those of commit b4f5912 (the later
-commits change them only by hooks that act on a list of rail moves, which the
-first repair does not have), and the rail pass ran on that build. The
-bench and document commits after b4f5912 (a4b1365, c7bbf5b) were in the
-sign-off runs on the final layout.
+The bench has a check for each, and the RTL before commit b4f5912 fails the
+`tap`, `reset_sweep`, `both_resets` and `trst` runs. In the flow, `make eco`
+has the rail pass (specification, Post-route repair), and the views measure
+each input at every clock edge it is checked against. `make eco` is the only
+repair of the layout: the tree holds no other ECO script or patch.
 
 Release 1.2 is commit 6fdf5dd, built by run r23
 (runs/r23_tap_rows_port_buffers_release.rst).
 
 Power is judged over the peak workload that the requirements define
 (full-scale noise, all tones on, a tap reload running), which the bench
-bounds: 119.51 mW a channel there, and 41.03 mW averaged over the whole
-workload run. The aim of at most 53 mW was set against the whole-run figure
-and is out of reach at the peak (What is open). Each clock gate is copied to
-the taps that hold its registers under one clk trunk, every port buffer
-stands beside its pin, and the supply grid is sized for the peak, with wider
-Metal5 rows beside the supply pads.
-
-Release 1.1's IR drop and current density were judged over the whole
-workload run, at its average power (66.53 mW in run r17). Judged over the
-peak window on run r19's database, release 1.1's grid reads 1.60% drop on
-VDD and 1.92% on VSS, against the 1.6% limit, and em_check finds 14 items
-over the current limit, the worst at 1.382 times it. The grid of releases
-1.2 and 1.3 was sized from the peak window.
+bounds. The aim of at most 53 mW was set against the whole-run figure and is
+out of reach at the peak (What is open). Each clock gate is copied to the
+taps that hold its registers under one clk trunk, every port buffer stands
+beside its pin, and the supply grid is sized for the peak, with wider Metal5
+rows beside the supply pads.
 
 ## Targets and results
 
-Figures from run r24 unless the row names another run.
+Figures from run r25 unless the row names another run.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r24 |
-| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70, equal before and after every reset | bench, r24 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 97.1% branches, mutants 90.0% (control 95.0%; survivors 19, 26, 31 and 91, each answered by a proof in doc/test_plan.rst) | r24 |
-| TAP at IEEE 1149.1 update and reset edges, STATUS in reset | the interface's TAP section, the specification's Resets table | pass: the `tap`, `reset_sweep`, `both_resets` and `trst` runs check each (doc/test_plan.rst); the RTL before commit b4f5912 fails all four | r24, bench |
-| Equivalence, RTL match, crossings, structure | pass | pass | r24 |
-| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,350 by sign-off's count (buffers and ties aside), 60,998 placed | r01, r24 |
-| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003) | r24, goals |
-| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.179 ns (func and mbist; shift +2.211 ns) | r24 |
-| Hold after routing, every mode and corner | met | +0.043 ns at fast, +0.177 ns at slow | r24 |
-| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 2.85 ns (slow) and 1.18 ns (fast) at the port registers; port skew 0.24 ns; sign-off skew 0.36 ns | r24 |
-| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.134 ns (`clk_trunk_south_buf/A`), 0.061 ns at fast | r24, `make clock-tree` |
-| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass | r24 |
-| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r24 |
-| Power, peak window | at most 53 mW (20% below release 1.1) | 119.51 mW over the peak window: clock tree 16.88, flops 42.32, macros 37.59, other logic 22.72 mW. Over the whole run 41.03 mW (clock tree 10.86, flops 20.46, macros 4.78, other logic 4.93; release 1.1's run r17: 66.53). Not met; gating the 27 groups above break-even would save an estimated 4.63 mW for 0.45 mW of gates, so about 115.3 mW is reachable (doc/register_activity.rst, specification, Power) | r24 |
-| Static IR drop per rail, peak window | under 1.6% (2% at 1.25 times the peak) | 1.18% on VDD, 1.23% on VSS (release 1.1's grid on run r19's database: 1.60% and 1.92%, failing) | r24 |
-| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the peak current | pass, worst 0.974 (a Metal5 strap beside `hist_ram_0`); every pad's worst item at most 0.822; Metal1 rails left to the rail check (signoff/pending) | r24, em_check |
-| Metal1 rails | the same limit, from the cells' power | pass, worst 0.720 after the rail pass moved one clock buffer (1.011 before it) | r24, rail_check |
-| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r24, own scripts |
-| Clock trunk | double width and spacing on Metal4 and Metal5 | pass: 279 buffers, 51 taps, 39 gate copies, 319 nets, no wire off Metal4 and Metal5 away from the pins | r24, check_trunk |
-| Port buffers | each within 40 um of its pin | pass, tck's buffer at 11.0 um | r24, check_port_buffers |
-| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | pass: 128 of 128 ports within 50 ps at both corners, worst 14 ps at slow and 3 ps at fast (`bsr_mode`; run r23: 37 ps) | r24, `make views` |
-| Setup at global route against sign-off | +0.15 ns at global route, estimates that correlate | the flow's repair at global route ends at -0.230 ns (two endpoints under the margin), and `make setup-correlation` reads -0.239 ns on the saved global-route database against +0.179 ns at sign-off; the 100 worst endpoints read 0.387 ns worse at global route on average (run r23: 0.448 ns). Not met | r24, `make setup-correlation` |
+| Tone words a frame, all tones on | 4.0 | 4.000 | bench `+test=workload`, r25 |
+| Latency, last sample of a frame to a tone word | at most 150 cycles, constant across resets | 70, equal before and after every reset | bench, r25 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 16 of 16, 99.7% lines, 97.1% branches, mutants 90.0% (control 95.0%; survivors 19, 26, 31 and 91, each answered by a proof in doc/test_plan.rst) | r25 |
+| TAP at IEEE 1149.1 update and reset edges, STATUS in reset | the interface's TAP section, the specification's Resets table | pass: the `tap`, `reset_sweep`, `both_resets` and `trst` runs check each (doc/test_plan.rst); the RTL before commit b4f5912 fails all four | r25, bench |
+| Equivalence, RTL match, crossings, structure | pass | pass | r25 |
+| Cells | 47,100 synthesized at 32 bins (specification, Cell estimate); the requirements' original estimate was 31,000 | 49,350 by sign-off's count (buffers and ties aside), 60,998 placed | r01, r25 |
+| Outline | 1.6 to 1 at 52%, die at most 2,834,000 um2 | 2129.28 x 1330.56 um (2,833,135 um2, 1.6003) | r25, goals |
+| Setup after routing, every mode, slow corner | at least +0.15 ns kept | +0.179 ns (func and mbist; shift +2.211 ns) | r25 |
+| Hold after routing, every mode and corner | met | +0.043 ns at fast, +0.177 ns at slow | r25 |
+| Clock latency, skew, port skew | port skew at most 0.5 ns | clk latency 2.85 ns (slow) and 1.18 ns (fast) at the port registers; port skew 0.24 ns; sign-off skew 0.36 ns | r25 |
+| Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.134 ns (`clk_trunk_south_buf/A`), 0.061 ns at fast | r25, `make clock-tree` |
+| Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass | r25 |
+| Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r25 |
+| Power, peak window | at most 53 mW (20% below release 1.1) | 119.51 mW over the peak window: clock tree 16.88, flops 42.32, macros 37.59, other logic 22.72 mW. Over the whole run 41.03 mW (clock tree 10.86, flops 20.46, macros 4.78, other logic 4.93; release 1.1's run r17: 66.53). Not met; gating the 27 groups above break-even would save an estimated 4.63 mW for 0.45 mW of gates, so about 115.3 mW is reachable (doc/register_activity.rst, specification, Power) | r25 |
+| Static IR drop per rail, peak window | under 1.6% (2% at 1.25 times the peak) | 1.18% on VDD, 1.23% on VSS | r25 |
+| Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the peak current | pass, worst 0.974 (a Metal5 strap beside `hist_ram_0`); every pad's worst item at most 0.822; Metal1 rails left to the rail check (signoff/pending) | r25, em_check |
+| Metal1 rails | the same limit, from the cells' power | pass, worst 0.720 after the rail pass moved one clock buffer | r25, rail_check |
+| Scan shift through every chain, four-state reset, BIST on the netlist | pass | pass | r25, own scripts |
+| Clock trunk | double width and spacing on Metal4 and Metal5 | pass: 279 buffers, 51 taps, 39 gate copies, 319 nets, no wire off Metal4 and Metal5 away from the pins | r25, check_trunk |
+| Port buffers | each within 40 um of its pin | pass, tck's buffer at 11.0 um | r25, check_port_buffers |
+| Hand-off views | abstract and model agree with the block at sign-off timing (OCV and uncertainty in) | pass: 128 of 128 ports within 50 ps at both corners, worst 14 ps at slow and 3 ps at fast (`bsr_mode`) | r25, `make views` |
+| Setup at global route against sign-off | +0.15 ns at global route, estimates that correlate | the flow's repair at global route ends at -0.230 ns (two endpoints under the margin), and `make setup-correlation` reads -0.239 ns on the saved global-route database against +0.179 ns at sign-off; the 100 worst endpoints read 0.387 ns worse at global route on average. Not met | r25, `make setup-correlation` |
 
 ## What is open
 
 * Power at the peak: 119.51 mW against the aim of 53 mW, which was set on
-  the whole-run figure (41.03 mW in run r24). The macros (37.59 mW, the four
+  the whole-run figure (41.03 mW in run r25). The macros (37.59 mW, the four
   history memories most of it) and the flops (42.32 mW) take most of it,
   and gating every group above break-even would reach about 115.3 mW
   (doc/register_activity.rst). No more runs go to this aim.
-* Global-route estimate: the per-net excess is the estimator's wire from
-  each pin to its gcell's centre, charged at Metal2's value. The layer RC
-  fit took the mean gap of the 100 worst endpoints from 0.468 ns (run r18)
-  to 0.413 ns (run r19), and lowering Metal1's capacitance changed nothing
-  (+0.124 ns and 0.413 ns before and after, specification, Timing
-  estimates). In run r24 the repair after global route ended at -0.230 ns
-  with two endpoints under its margin (`u_pfb.part_low_im[39]` the worst),
-  `make setup-correlation` reads the global-route database at -0.239 ns,
-  and the mean gap over the 100 worst endpoints is 0.387 ns
-  (runs/r24_setup_correlation.rst); sign-off reads +0.179 ns.
-* Current on the Metal1 rails rests on the rail check: on run r24's
+* Global-route estimate: the estimator charges each pin's wire to its
+  gcell's centre at Metal2's value, so short nets read heavier at global
+  route than once routed (specification, Timing estimates). In run r25 the
+  repair after global route ends at -0.230 ns with two endpoints under its
+  margin (`u_pfb.part_low_im[39]` the worst), `make setup-correlation`
+  reads the global-route database at -0.239 ns, and the 100 worst endpoints
+  read 0.387 ns worse there than at sign-off on average
+  (runs/r25_setup_correlation.rst); sign-off reads +0.179 ns.
+* Current on the Metal1 rails rests on the rail check: on run r25's
   currents 116 Metal1 items read over the limit, every one on a chain where
   the solver's currents do not balance (tool row in signoff/pending).
-* The rail pass of `make eco` (commits b7e2bd1 and 71356bc) has moved one
-  cell, in run r24, and ran there on a build made by commit b4f5912's flow,
-  not from a clean clone in one call. The stretches that reach their limit
-  run from a rail's end at a macro to the first via stack of its net (up to
-  58 um); the grid itself adds no stack there.
-* Clock trunk: check_trunk passes in runs r23 and r24, but the cause of the
-  stray wires of earlier runs is still in the flow. The trunk is routed after the
-  signal nets, which hold the Metal4 and Metal5 tracks around some taps
+* The rail pass of `make eco` moves cells off a Metal1 stretch over its
+  limit, and in run r25 it moved one clock buffer. The cause stays in the
+  grid: a rail runs from its end at a macro to the first via stack of its
+  net (up to 58 um), and the grid adds no stack there.
+* Clock trunk: check_trunk passes in run r25, but the trunk is routed after
+  the signal nets, which can hold the Metal4 and Metal5 tracks around a tap
   (`make trunk-tracks` on run r21: 0 of 17 Metal5 tracks free for the
-  trunk's rule at channel 4's tap row, 0 of 15 Metal4 tracks at channel 5's
-  gate copy). Run r22, the pilot of the same flow with other port buffer
-  placement, kept six short Metal2 and Metal3 wires on
-  `clk_trunk_gated_4_channel_5`. A pass that clears those signal nets and
-  routes them again after the trunk was written and tried once on run r21's
-  routed block, but it did not converge in three router iterations and is
-  not in the flow.
+  trunk's rule at channel 4's tap row). Earlier runs left short Metal2 and
+  Metal3 wires on trunk nets there, and the flow has no pass that routes
+  the trunk first.
 * The post-route repair's buffer at a macro pin over its capacitance limit
-  (commit 6fdf5dd) was tried only in a scratch session. In the trial
-  repair on run r22's block repair_design mended the pin in the second
-  round, and in runs r23 and r24 no pin was over its capacitance limit
-  after a round.
+  (commit 6fdf5dd) has run only in a scratch session: in run r25 no pin was
+  over its capacitance limit after a round, so the flow did not use it.
 * Sign-off counts mutants 19, 26, 31 and 91 as survivors. Each is answered
   by a proof (`make gate-proof`, `make stream-gate-proof`, `make
   lane-frame-proof`, `make swap-proof`, doc/test_plan.rst).
@@ -192,7 +169,7 @@ signoff/chnl.toml --only lock,design,bench,mutants,coverage`, the flow through p
 constraint, legality and supply checks, the floorplan check, the named-path
 report and `signoff run --early` on the placed database. The checks on the
 sources and those on the placed block run side by side, each group in order,
-since in order they took 1,194 s of the 20 minutes that CI allows.
+to stay within the 20 minutes that CI allows.
 
     make signoff
 
@@ -211,7 +188,7 @@ scan shift simulation (`make scan-sim`), the four-state simulation
 port's buffer beside its pin (`make check-port-buffers`) and the
 floorplan check with the outline and utilization, and it builds and
 checks the hand-off views (`make views`). The latency figure
-is sign-off's bench figure. It takes a little over two hours at 8 threads.
+is sign-off's bench figure. At 8 threads it took 2 h 17 min in run r25.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
     make views
@@ -231,15 +208,15 @@ Other targets: `make place`, `make cts`, `make route`, `make finish` run the
 flow's stages; `make paths` reports the SRAM reads, converter inputs and tone
 outputs by name. `make trunk-tracks` counts, for each trunk net with wire
 off Metal4 and Metal5 in the final database (or `NETS=names`), the tracks
-that the trunk's rule finds free in its gcells and what holds the others. `make integration-figures RUN=r24` renews the generated
+that the trunk's rule finds free in its gcells and what holds the others. `make integration-figures RUN=r25` renews the generated
 tables of the integration guide (doc/integration.rst) and the IR drop picture
 from the final database and sign-off's outputs of the named run; its parts
 are `make pin-table`, `ir-map`, `power-split`, `clock-latency` and
-`scan-table`. `make activity-table RUN=r24` simulates the workload run with
+`scan-table`. `make activity-table RUN=r25` simulates the workload run with
 Verilator and writes the register activity and clock-gating break-even
 table (doc/register_activity.rst) from the final netlist and power split of
 the named run. The specification's Power section explains both tables.
-`make setup-correlation RUN=r24` times the 100 worst setup endpoints of
+`make setup-correlation RUN=r25` times the 100 worst setup endpoints of
 functional mode at global route, with the flow's layer RC on the routing
 guides, against sign-off's parasitics of the final layout, and writes
 runs/RUN_setup_correlation.rst (`CORR_RC` names another layer RC file for a
