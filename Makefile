@@ -11,7 +11,7 @@ RESULTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/results/ihp-sg13g2/chnl_top/$(F
 REPORTS = $(patsubst $(CURDIR)/%,%,$(WORK_HOME))/reports/ihp-sg13g2/chnl_top/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts grt route finish utilization check-setup check-floorplan paths early model gate-proof bench ci \
-	ci-sources ci-placed scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk trunk-tracks check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
+	ci-sources ci-placed antenna-check antenna-selftest scan-sim xcheck bist-sim em-check rail-check clock-tree check-trunk trunk-tracks check-port-buffers swap-proof stream-gate-proof lane-frame-proof eco views check-view-sdc check-views signoff clean \
 	run-name pin-table power-split ir-map clock-latency scan-table integration-figures activity-table \
 	setup-correlation
 
@@ -120,7 +120,7 @@ ci:
 	$(MAKE) -k -j 2 ci-sources ci-placed
 
 ci-sources:
-	$(MAKE) -k -j 1 model gate-proof swap-proof stream-gate-proof lane-frame-proof bench
+	$(MAKE) -k -j 1 model gate-proof swap-proof stream-gate-proof lane-frame-proof antenna-selftest bench
 
 ci-placed:
 	$(MAKE) -k -j 1 check-setup check-floorplan paths early
@@ -169,6 +169,31 @@ em-check:
 
 rail-check:
 	python3 scripts/rail_check.py $(SIGNOFF_OUT)/power/instances.tsv --def $(FINAL)/6_final.def
+
+# Antennas on the final GDS, the memories' inner wiring included, by the
+# kit's antenna deck made stricter: a diode or driver counts only from the
+# metal layer that joins it to the gate (scripts/antenna_strict.sh).
+# Sign-off's own antenna check reads the memories from their abstracts.
+ANTENNA_OUT = build/antenna
+ANTENNA_THREADS ?= 8
+ANTENNA_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(m).lef)
+
+antenna-check:
+	scripts/antenna_strict.sh $(FINAL)/6_final.gds chnl_top $(ANTENNA_OUT) $(ANTENNA_THREADS)
+	python3 scripts/antenna_report.py $(ANTENNA_OUT)/antenna.lyrdb --def $(FINAL)/6_final.def \
+		--lef $(ANTENNA_LEFS) --report $(ANTENNA_OUT)/antenna.rpt
+
+# The same check on a small layout drawn to fail it twice and pass it once
+# (scripts/antenna_test_layout.py)
+ANTENNA_TEST = build/antenna_test
+
+antenna-selftest:
+	mkdir -p $(ANTENNA_TEST)
+	python3 scripts/antenna_test_layout.py $(ANTENNA_TEST)/test.gds $(ANTENNA_TEST)/test.txt
+	scripts/antenna_strict.sh $(ANTENNA_TEST)/test.gds antenna_test $(ANTENNA_TEST) 2
+	python3 scripts/antenna_report.py $(ANTENNA_TEST)/antenna.lyrdb --expect $(ANTENNA_TEST)/test.txt \
+		--report $(ANTENNA_TEST)/antenna.rpt
 
 # Integration figures
 # Read from the final layout and sign-off's outputs. RUN names the run that
@@ -303,7 +328,8 @@ check-views: $(VIEW_FILES)
 signoff: eco
 	status=0; \
 	signoff run signoff/chnl.toml -j 8 -D variant=$(ECO_VARIANT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k views em-check rail-check clock-tree scan-sim xcheck bist-sim check-trunk check-port-buffers check-floorplan || status=1; \
+	$(MAKE) -k views em-check rail-check antenna-check clock-tree scan-sim xcheck bist-sim check-trunk check-port-buffers \
+		check-floorplan || status=1; \
 	exit $$status
 
 # Any other flow target, such as clean_floorplan or gui_floorplan

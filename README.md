@@ -164,7 +164,9 @@ BIST term of the clock gate is redundant (`make gate-proof`), the proof that
 the reset of the tap pipeline's first swap flag changes nothing with
 `test_mode` low (`make swap-proof`), the proof that the stream clock gate
 stays shut until sample 0 (`make stream-gate-proof`), the proof that the
-tone schedule's lane frame needs no reset (`make lane-frame-proof`), `signoff run
+tone schedule's lane frame needs no reset (`make lane-frame-proof`), the
+strict antenna check on a small layout drawn to fail it twice and pass it
+once (`make antenna-selftest`), `signoff run
 signoff/chnl.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its
 constraint, legality and supply checks, the floorplan check, the named-path
 report and `signoff run --early` on the placed database. The checks on the
@@ -181,6 +183,8 @@ its current limit by sign-off's power of the repaired block and repairs
 again (the rail pass, specification, Post-route repair), and runs the whole
 sign-off on the repaired block and the project's own checks: the current density of the
 grid (`make em-check`) and of the Metal1 rails (`make rail-check`), the
+antennas in the final GDS with the memories' inner wiring, by the kit's
+antenna deck made stricter (`make antenna-check`), the
 scan shift simulation (`make scan-sim`), the four-state simulation
 (`make xcheck`), BIST on the final netlist with a faulty memory
 (`make bist-sim`), the clock tree's slew and figures at both corners
