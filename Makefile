@@ -52,19 +52,22 @@ ECO_CAP_MARGIN ?= 30
 ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN ?= 0.04
 # Repair rounds end once setup at the slow corner, hold at every corner and
-# the slowest clock pin meet these, or after ECO_ROUNDS rounds. The clock
+# the slowest clock pin meet these and no pin is over its slew, capacitance
+# or fanout limit at the slow corner, or after ECO_ROUNDS rounds. The clock
 # limit stands 5 ps inside the tree's slew target (make clock-tree).
 ECO_ROUNDS ?= 3
 ECO_SETUP_TARGET ?= 0.16
 ECO_HOLD_TARGET ?= 0.02
 ECO_CLOCK_SLEW_LIMIT ?= 0.145
 ECO_WIRE_CAP_SCALES ?= slow 1.12 fast 0.88
+# Antenna repair aims this many percent inside each ratio limit
+ECO_ANTENNA_MARGIN ?= 10
 
 ECO_ENV = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
+	ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	ECO_WIRE_CAP_SCALES="$(ECO_WIRE_CAP_SCALES)"
 # The rail pass: sign-off's power of the repaired block, the cells that the
 # rail check finds on Metal1 spans over their current limit, and, if there

@@ -99,6 +99,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 

@@ -268,6 +268,7 @@ proc fix_cap_drivers {} {
 # routed, the trunk routed again on its own layers and antennas repaired
 source [file join [file dirname [file normalize [info script]]] clock_size.tcl]
 source [file join [file dirname [file normalize [info script]]] trunk_route.tcl]
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -413,6 +414,16 @@ proc move_rail_cells { block } {
   puts "Rail moves: [llength $lines] cells"
 }
 
+proc count_diodes { block } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[macro_diodes::is_diode $inst]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc repair_round { block round route_args } {
   # Record pins and places
   set places {}
@@ -458,6 +469,20 @@ proc repair_round { block round route_args } {
   if {$round == 1} {
     move_rail_cells $block
   }
+
+  # Diodes for memory pins and gates that the repairs put on new nets
+  # (flow/macro_diodes.tcl), then a repair of the fanout that they add: a
+  # diode is a load, and a net into eight memory pins has sixteen loads with
+  # their diodes. That repair can move a pin off its diode's net, so the two
+  # alternate until every pin has its diode. The diodes are new cells, so
+  # legalization places them.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    if {![llength [macro_diodes::add $block $macro_diodes::keep]]} {
+      break
+    }
+    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  }
+  global_connect
 
   # Legalize only new and resized cells, and those that a moved cell displaced
   set locked {}
@@ -509,13 +534,24 @@ proc repair_round { block round route_args } {
   # clock nets are released for the antenna pass, since antenna repair cannot
   # put a diode on a held net. The router's passes after a repair can take
   # trunk nets off their layers again, so the trunk is routed again after
-  # each pass, and the antennas are checked on that.
+  # each pass, and the antennas are checked on that. The repair aims
+  # ECO_ANTENNA_MARGIN percent inside the limit: check_antennas reads a
+  # gate's ratio from the cells' abstracts, and the kit's deck on the GDS
+  # read 200.6 on Metal4 at a clock buffer that check_antennas put at 199.91
+  # (make antenna-check).
   trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
   foreach net [sta::find_all_clk_nets] {
     $net setDoNotTouch 0
   }
-  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-    repair_antennas
+  # repair_antennas returns true even where it finds nothing to repair, so
+  # the loop ends at the first pass that adds no diode. Jumpers are left out,
+  # so that a repair always adds a diode.
+  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr pass} {
+    set diodes [count_diodes $block]
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -diode_only
+    if {[count_diodes $block] == $diodes} {
+      break
+    }
     route_eco $block $route_args
     trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
   }
@@ -553,7 +589,8 @@ proc mend_hold { margin } {
 
 # Repair in rounds, each on the wires that the last one routed, until setup
 # at the slow corner, hold at every corner and the clock slew meet their
-# targets and no pin is over its slew or capacitance limit at the slow corner. A round's
+# targets and no pin is over its slew, capacitance or fanout limit at the
+# slow corner. A round's
 # repair estimates the nets it changes from their placement, and their
 # routes can come out longer: in run r15 one round left a filter bank path
 # at +0.076 ns after routing, which it had repaired to +0.145 ns on its
@@ -577,9 +614,11 @@ for {set round 1} {1} {incr round} {
     $round $setup $slow $hold $clock_slew $clock_slew_at]
   set slew_pins [count_violators -max_slew -scenes $slow]
   set cap_pins [count_violators -max_capacitance -scenes $slow]
-  puts "Round $round: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit at $slow"
+  set fanout_pins [count_violators -max_fanout -scenes $slow]
+  puts "Round $round: $slew_pins pins over their slew limit, $cap_pins over their capacitance limit,\
+    $fanout_pins over their fanout limit at $slow"
   if {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= $::env(ECO_HOLD_TARGET) && $clock_slew <= $::env(ECO_CLOCK_SLEW_LIMIT)
-      && $slew_pins == 0 && $cap_pins == 0} {
+      && $slew_pins == 0 && $cap_pins == 0 && $fanout_pins == 0} {
     puts "Round $round meets the targets"
     break
   }

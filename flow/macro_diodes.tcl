@@ -1,0 +1,197 @@
+# Antenna diodes at the memories' pins
+#
+# OpenROAD's antenna check reads a memory's pins from its abstract, which
+# gives each input's gate area and the pin's own Metal2 but none of the
+# memory's inner wiring on the layers above. The kit's rule counts that
+# wiring, up to 41% of the limit on the address inputs, and a driver or a
+# diode only from the metal layer that joins it to the gate. A net into a
+# memory input can so break the rule in the GDS while check_antennas passes,
+# and so can a net from a memory output to a gate, whose driver joins it only
+# through the memory's pin. An sg13g2_antennanp therefore goes beside every
+# input pin of a memory and beside every gate that a memory output drives.
+#
+# macro_diodes::add adds the diodes that a pin lacks: a pin counts as served
+# where its net already has a diode within a given distance of it,
+# macro_diodes::reach when the diodes first go in. Legalization can take a
+# diode further from its pin where the pins stand dense (up to 24.5 um in
+# the first trial, in front of the two-port memory), so a later call after a
+# repair passes macro_diodes::keep and adds diodes only for pins that moved
+# onto a new net or whose diode is further. New diodes are left PLACED for
+# the caller's legalization.
+
+namespace eval macro_diodes {
+  variable master_name sg13g2_antennanp
+  # A diode on the pin's net within this distance (um) serves the pin when
+  # the diodes first go in, and within the second after legalization
+  variable reach 12.0
+  variable keep 30.0
+  # Clearance (um) from a memory's pin edge: the pin edge's keep-out
+  # (flow/macro_place.tcl) and half a site
+  variable edge_clearance 2.64
+  variable serial 0
+}
+
+proc macro_diodes::is_diode { inst } {
+  expr {[[$inst getMaster] getName] eq $::macro_diodes::master_name}
+}
+
+proc macro_diodes::signal_net { iterm } {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return NULL
+  }
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    return NULL
+  }
+  return $net
+}
+
+proc macro_diodes::center { box } {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The pins that need a diode: each memory input, and each gate input on a
+# net that a memory output drives. Each entry is {iterm kind}.
+proc macro_diodes::targets { block } {
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [signal_net $iterm]
+      if {$net eq "NULL"} continue
+      set io [[$iterm getMTerm] getIoType]
+      if {$io in {INPUT INOUT}} {
+        lappend targets [list $iterm macro]
+      }
+      if {$io in {OUTPUT INOUT}} {
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if {[[$other getMaster] isBlock] || [is_diode $other] || ![$load isInputSignal]} continue
+          lappend targets [list $load gate]
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Whether the pin's net has a diode within the distance (um) of the pin
+proc macro_diodes::served { iterm distance } {
+  set block [[$iterm getInst] getBlock]
+  set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  lassign [center [$iterm getBBox]] px py
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {![is_diode $inst] || ![$inst isPlaced]} continue
+    lassign [center [$inst getBBox]] dx dy
+    if {abs($dx - $px) + abs($dy - $py) <= $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Where a new diode goes: outside a memory pin's edge, level with the pin, or
+# on a gate's own cell, for the legalizer to move aside
+proc macro_diodes::spot { iterm kind master } {
+  set inst [$iterm getInst]
+  set block [$inst getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [center [$iterm getBBox]] px py
+  if {$kind eq "gate"} {
+    return [$inst getLocation]
+  }
+  set box [$inst getBBox]
+  set clear [expr {round($::macro_diodes::edge_clearance * $dbu)}]
+  set gaps [list \
+    west [expr {$px - [$box xMin]}] east [expr {[$box xMax] - $px}] \
+    south [expr {$py - [$box yMin]}] north [expr {[$box yMax] - $py}]]
+  set side west
+  set nearest [dict get $gaps west]
+  dict for {name gap} $gaps {
+    if {$gap < $nearest} {
+      set side $name
+      set nearest $gap
+    }
+  }
+  switch $side {
+    west  { return [list [expr {[$box xMin] - $clear - $width}] [expr {$py - $height / 2}]] }
+    east  { return [list [expr {[$box xMax] + $clear}] [expr {$py - $height / 2}]] }
+    south { return [list [expr {$px - $width / 2}] [expr {[$box yMin] - $clear - $height}]] }
+    north { return [list [expr {$px - $width / 2}] [expr {[$box yMax] + $clear}]] }
+  }
+}
+
+# Add the missing diodes and return the new instances
+proc macro_diodes::add { block {distance ""} } {
+  if {$distance eq ""} {
+    set distance $::macro_diodes::reach
+  }
+  set master [[ord::get_db] findMaster $::macro_diodes::master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1 "macro diodes: no master $::macro_diodes::master_name"
+  }
+  set core [$block getCoreArea]
+  set added {}
+  set counts [dict create macro 0 gate 0 served 0]
+  foreach target [targets $block] {
+    lassign $target iterm kind
+    if {[served $iterm $distance]} {
+      dict incr counts served
+      continue
+    }
+    set net [$iterm getNet]
+    while {[$block findInst macro_diode_[incr ::macro_diodes::serial]] ne "NULL"} {}
+    set inst [odb::dbInst_create $block $master macro_diode_$::macro_diodes::serial]
+    lassign [spot $iterm $kind $master] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    # A held net takes no new pin: release it for the connection
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
+    lappend added $inst
+    dict incr counts $kind
+  }
+  puts [format "Macro diodes: %d added at memory inputs, %d at gates that memories drive, %d pins already served" \
+    [dict get $counts macro] [dict get $counts gate] [dict get $counts served]]
+  return $added
+}
+
+# Legalize the new diodes alone: every other placed cell is held where it is
+proc macro_diodes::legalize { block added } {
+  set new {}
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Report how far legalization took the diodes from their pins
+  set near 0
+  set far 0
+  foreach target [targets $block] {
+    if {![served [lindex $target 0] $::macro_diodes::reach]} {
+      incr near
+    }
+    if {![served [lindex $target 0] $::macro_diodes::keep]} {
+      incr far
+    }
+  }
+  puts "Macro diodes: $near pins left without a diode within $::macro_diodes::reach um after legalization"
+  puts "Macro diodes: $far pins left without a diode within $::macro_diodes::keep um after legalization"
+  return $far
+}
