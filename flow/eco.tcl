@@ -470,18 +470,12 @@ proc repair_round { block round route_args } {
     move_rail_cells $block
   }
 
-  # Diodes for memory pins and gates that the repairs put on new nets
-  # (flow/macro_diodes.tcl), then a repair of the fanout that they add: a
-  # diode is a load, and a net into eight memory pins has sixteen loads with
-  # their diodes. That repair can move a pin off its diode's net, so the two
-  # alternate until every pin has its diode. The diodes are new cells, so
-  # legalization places them.
-  for {set pass 0} {$pass < 3} {incr pass} {
-    if {![llength [macro_diodes::add $block $macro_diodes::keep]]} {
-      break
-    }
-    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  }
+  # Diodes for memory pins and gates that the repairs put on new nets, then
+  # buffers that split the nets that the diodes take over the fanout limit of
+  # 8, each pin with its diode (flow/macro_diodes.tcl). The diodes and
+  # buffers are new cells, so legalization places them.
+  macro_diodes::add $block $macro_diodes::keep
+  macro_diodes::split_fanout $block 8
   global_connect
 
   # Legalize only new and resized cells, and those that a moved cell displaced

@@ -195,3 +195,124 @@ proc macro_diodes::legalize { block added } {
   puts "Macro diodes: $far pins left without a diode within $::macro_diodes::keep um after legalization"
   return $far
 }
+
+# Split the nets that the diodes take over the fanout limit
+#
+# A diode is a load, so a net into eight memory pins has sixteen loads with
+# their diodes. A repair of such a net by repair_design groups its loads by
+# place and can put a pin and its diode on different nets, after which the
+# pin needs a diode again. Here each pin and the nearest diode on its net
+# within macro_diodes::keep form one unit, the units are taken in order of
+# place (x, then y; lsort is stable), and each run of units with at most `limit` loads moves
+# behind a buffer of its own at its centre. Clock nets are left alone and
+# counted. Returns the new buffers.
+proc macro_diodes::split_fanout { block limit } {
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep [expr {round($::macro_diodes::keep * $dbu)}]
+  set nets [dict create]
+  foreach target [targets $block] {
+    set net [[lindex $target 0] getNet]
+    dict set nets [$net getName] $net
+  }
+  set buffers {}
+  set clock_nets {}
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $name
+      continue
+    }
+    # Pair each load that is not a diode with the nearest free diode
+    set free {}
+    foreach iterm $loads {
+      if {[is_diode [$iterm getInst]]} {
+        lappend free $iterm
+      }
+    }
+    set units {}
+    foreach iterm $loads {
+      if {[is_diode [$iterm getInst]]} continue
+      lassign [center [$iterm getBBox]] px py
+      set best -1
+      set best_distance [expr {$keep + 1}]
+      set index 0
+      foreach diode $free {
+        lassign [center [[$diode getInst] getBBox]] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set unit [list $iterm]
+      if {$best >= 0} {
+        lappend unit [lindex $free $best]
+        set free [lreplace $free $best $best]
+      }
+      lappend units [list $px $py $unit]
+    }
+    foreach diode $free {
+      lassign [center [[$diode getInst] getBBox]] dx dy
+      lappend units [list $dx $dy [list $diode]]
+    }
+    set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+
+    # Runs of units of at most `limit` loads
+    set groups {}
+    set group {}
+    set size 0
+    foreach unit $units {
+      set members [lindex $unit 2]
+      if {$size + [llength $members] > $limit && $size > 0} {
+        lappend groups $group
+        set group {}
+        set size 0
+      }
+      lappend group {*}$members
+      incr size [llength $members]
+    }
+    if {$group ne {}} {
+      lappend groups $group
+    }
+
+    # A buffer for each run, at the centre of its loads
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lassign [center [$iterm getBBox]] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      while {[$block findInst macro_fanout_buffer_[incr ::macro_diodes::serial]] ne "NULL"} {}
+      set index $::macro_diodes::serial
+      set buffer [odb::dbInst_create $block $buffer_master macro_fanout_buffer_$index]
+      set new_net [odb::dbNet_create $block macro_fanout_net_$index]
+      $buffer setLocation [expr {$sx / $count - [$buffer_master getWidth] / 2}] \
+        [expr {$sy / $count - [$buffer_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      lappend buffers $buffer
+    }
+    $net setDoNotTouch $held
+  }
+  puts "Macro diodes: [llength $buffers] buffers split the nets over $limit loads;\
+    clock nets over it left alone: [llength $clock_nets] [lsort $clock_nets]"
+  return $buffers
+}
