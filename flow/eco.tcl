@@ -528,11 +528,12 @@ proc repair_round { block round route_args } {
   # clock nets are released for the antenna pass, since antenna repair cannot
   # put a diode on a held net. The router's passes after a repair can take
   # trunk nets off their layers again, so the trunk is routed again after
-  # each pass, and the antennas are checked on that. The repair aims
-  # ECO_ANTENNA_MARGIN percent inside the limit: check_antennas reads a
-  # gate's ratio from the cells' abstracts, and the kit's deck on the GDS
-  # read 200.6 on Metal4 at a clock buffer that check_antennas put at 199.91
-  # (make antenna-check).
+  # each pass, and the antennas are checked on that. The repair is asked to
+  # keep ECO_ANTENNA_MARGIN percent inside each limit, since the kit's deck
+  # on the GDS reads a little more than check_antennas on the abstracts
+  # (make antenna-check). The margin does not reach every ratio: in run r26
+  # it left two nets whose cumulative ratio check_antennas put at 199.91 on
+  # Metal4 and 199.32 on Metal3, where the deck read 200.6 and 200.3.
   trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
   foreach net [sta::find_all_clk_nets] {
     $net setDoNotTouch 0
