@@ -1362,14 +1362,20 @@ rounds. Each round:
   the tree was sized on placement estimates (see Clock tree);
 * repairs slew and capacitance (20% margin for slew, 30% for capacitance),
   fanout, setup (0.2 ns margin) and hold (0.04 ns margin);
+* adds the antenna diodes that a memory pin or a gate driven by a memory
+  lacks after these repairs, and splits the nets that they take over the
+  fanout limit (see Antennas at the memories);
 * legalizes new and resized cells with every other cell locked, and routes
   the nets whose pins changed or moved;
-* routes the trunk again on its own layers, and repairs antennas, routing the
+* routes the trunk again on its own layers, and repairs antennas with a
+  margin of 10% asked (``ECO_ANTENNA_MARGIN``), which ``repair_antennas``
+  does not apply to every ratio (see Antennas at the memories), routing the
   trunk again after each antenna pass (see below);
 * extracts the result and times it.
 
 The rounds end once setup at the slow corner is at least 0.16 ns, hold at
-every corner at least 0.02 ns and every clock pin within 0.145 ns, or after
+every corner at least 0.02 ns, every clock pin within 0.145 ns and no pin
+over its slew, capacitance or fanout limit at the slow corner, or after
 three rounds (``ECO_ROUNDS``, ``ECO_SETUP_TARGET``, ``ECO_HOLD_TARGET``,
 ``ECO_CLOCK_SLEW_LIMIT`` in the ``Makefile``). A round's repair times the nets
 that it changes on their placement estimate, and their routes can come out
@@ -1413,6 +1419,65 @@ The repair's setup margin of 0.2 ns keeps at least 0.15 ns of setup slack at
 the slow corner after routing. With 0.05 ns (run r11) the repaired block ended
 at +0.100 ns on a filter bank product, and three history memory outputs stayed
 at 67 fF against 64 fF with a capacitance margin of 20%.
+
+Antennas at the memories
+------------------------
+
+A memory's abstract gives each input pin's gate area and its antenna
+figures on Metal2, the pin's layer, but not the inner wiring on the layers
+above that joins the pin to the gates inside. The kit's antenna rule counts
+that wiring, and the abstracts alone put the inner wiring of the address
+inputs at up to 82.4 (``ANTENNAMAXAREACAR`` of the two-port memory's
+``A_ADDR[7]``), 41% of the limit of 200. A driver or diode
+protects a gate only from the metal layer that joins it to the gate. A net
+that reaches a memory input over Metal5 so leaves the gate with its Metal2
+to Metal4 wire unprotected, whatever drives the net, and a gate that a
+memory output drives has no driver on its net until the layer of the
+memory's pin. Sign-off's antenna check runs check_antennas on the
+abstracts, and the kit's antenna deck counts a diode anywhere on the net, so
+neither shows such a fault.
+
+The flow therefore puts an ``sg13g2_antennanp`` beside every memory input
+and beside every gate input on a net that a memory output drives
+(``flow/macro_diodes.tcl``). The diodes go in at the end of the global route
+stage (``flow/post_global_route.tcl``), after its repairs have settled which
+net reaches each pin: a memory input's diode just outside the pin edge's
+keep-out, level with the pin, and a gate's diode on the gate's cell. They
+are legalized with every other cell held, and their nets are routed again
+incrementally before detailed routing. Each round of the post-route repair
+adds a diode for any such pin that its repairs put on a new net, or whose
+diode lies more than 30 um away. A diode is a load, so a net into eight
+memory pins has sixteen loads with their diodes, over the fanout limit of 8.
+The round then splits each such net itself: each pin and the nearest diode
+on its net form a pair, the pairs are taken in order of place, and each run
+of at most eight loads moves behind an ``sg13g2_buf_4`` at its centre.
+Left to ``repair_design``, which groups loads by place alone, the split put
+pins and their diodes on different nets, and each top-up of diodes then
+took the nets over the limit again.
+
+In run r26 the flow put 2,691 diodes at memory inputs and 544 at gates at
+global route, 316 of them 12 to 28 um from their pins after legalization,
+most in front of the two-port memory, whose pins stand densest. The repair
+added 117 more and 34 buffers, and the final layout holds 3,352 diodes at
+the memories. ``make antenna-check`` on that layout flags no gate inside a
+memory and none that a memory drives, but two others a little over the
+limit: the input of a clock buffer at 200.6 on Metal4 and the D input of a
+filter bank flop at 200.3 on Metal3. ``check_antennas`` puts the same two
+at 199.91 and 199.32, under the limit, and ``repair_antennas`` with a
+margin of 10% asked leaves both, so the check fails on them
+(runs/r26_memory_antenna_diodes.rst).
+
+``make antenna-check`` judges the result on the final GDS with the
+memories' inner wiring (``scripts/antenna_strict.sh``). It runs the kit's
+KLayout antenna deck, edited at run time so that each layer's metal counts
+into a gate's cumulative ratio unless a diffusion of more than 0.16 um2
+joins the gate through that layer or the ones below it, and so that every
+gate is judged against the limit without a diode (200). Any gate over the
+limit fails the check (``scripts/antenna_report.py``). ``make
+antenna-selftest`` runs the same check on three gates drawn with 20 um2 of
+Metal1 each, one with no diode, one with a diode joined only on Metal2 and
+one with a diode joined on Metal1: the check must flag the first two (ratio
+309.5) and pass the third. The kit's own deck flags only the first.
 
 Unit interfaces
 ---------------

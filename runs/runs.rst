@@ -216,6 +216,15 @@ is the standard-cell area that the flow reports, macros included.
      - 0
      - clean (sign-off)
      - 925,077 cells, 595,446 macros
+   * - :doc:`r26_memory_antenna_diodes`
+     - 0e60272
+     - stage by stage in the working build, not one call: synthesis to GDS with the memory antenna diodes, the repair with its rail pass, whole sign-off and own checks pass; the strict antenna check fails on two gates at 200.6 and 200.3; the release run not run
+     - +0.202 (sign-off, slow)
+     - 0
+     - +0.049 (sign-off, fast)
+     - 0
+     - clean (sign-off)
+     - 945,384 cells, 595,446 macros
 
 RTL freeze
 ----------

@@ -10,7 +10,7 @@ hooks.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r25 (the flow's final stage, before the post-route
+The routed block of run r26 (the flow's final stage, before the post-route
 repair): the west macro group (history and taps) and the east group (bin
 buffer and tone engine) stand as turned strips flush with the north edge,
 with the logic between and below them. The cyan bands are the TopMetal1 pad
@@ -27,8 +27,12 @@ whole sign-off, the hand-off views and every own check. Sign-off ended
 faults, record` and every own check passed; `signoff run signoff/chnl.toml
 --release` on the same build ended `SIGNOFF PASS chnl: 30 passed; not
 applicable: frozen, rebuilt, levels, faults`. Release 1.3 is signed off. The
-commits after 1d3d61f change only the run's record, the generated tables and
-the documents.
+commits after 1d3d61f up to 97009f7 change only the run's record, the
+generated tables and the documents.
+
+After release 1.3, commits 109f427 to 0e60272 add the strict antenna check
+and the antenna diodes at the memories; they are not part of release 1.3
+(see Antenna diodes at the memories, below).
 
 Against release 1.2, release 1.3 changes the RTL at the TAP and the BIST
 status path (commit b4f5912):
@@ -59,6 +63,35 @@ taps that hold its registers under one clk trunk, every port buffer stands
 beside its pin, and the supply grid is sized for the peak, with wider Metal5
 rows beside the supply pads.
 
+## Antenna diodes at the memories
+
+A memory's abstract leaves out its inner wiring above Metal2, which the
+kit's antenna rule counts, and a driver protects a gate only from the metal
+layer that joins it. Sign-off's antenna check reads the abstracts, so it
+passed memory nets that break the rule in the GDS. The flow now puts an
+antenna diode beside every memory input and every gate that a memory
+drives, and `make antenna-check` judges the final GDS with the memories'
+wiring by the kit's antenna deck made stricter (specification, Antennas at
+the memories). Run r26 builds commit 0e60272 stage by stage
+(runs/r26_memory_antenna_diodes.rst):
+
+* `make antenna-check` flags no gate inside a memory and none that a
+  memory drives. It fails on two other gates a little over the limit of
+  200 (What is open).
+* Sign-off on the repaired block: `SIGNOFF PASS chnl: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`, with setup
+  +0.202 ns, hold +0.049 ns (fast), 119.61 mW at the peak and IR drop
+  1.18% / 1.23%. The release run was not run on this build.
+* The other own checks pass: views (14 ps and 3 ps), em_check 0.976,
+  rail_check 0.720, clock pin slew 0.142 ns, scan shift, four-state,
+  BIST, trunk, port buffers and floorplan.
+* The final layout holds 3,352 diodes at the memories and 34 buffers that
+  split the nets that the diodes took over the fanout limit.
+
+The targets table below keeps release 1.3's figures (run r25), but for the
+antenna row of run r26; the integration guide's generated tables are also
+run r25's.
+
 ## Targets and results
 
 Figures from run r25 unless the row names another run.
@@ -78,6 +111,7 @@ Figures from run r25 unless the row names another run.
 | Clock pin slew, slow corner | at most 0.15 ns (specification, Clock tree) | 0.134 ns (`clk_trunk_south_buf/A`), 0.061 ns at fast | r25, `make clock-tree` |
 | Slew, capacitance, fanout | within the limits, clock fanout at most 8 | pass | r25 |
 | Routing, antennas, DRC, LVS | clean | clean: DRC, LVS, antennas, routing | r25 |
+| Antennas in the GDS with the memories' inner wiring | no gate over the limit of 200 (`make antenna-check`) | no gate inside a memory or driven by one is flagged; two other gates are: a clock buffer input at 200.6 on Metal4 and a flop's D input at 200.3 on Metal3. Not met | r26 |
 | Power, peak window | at most 53 mW (20% below release 1.1) | 119.51 mW over the peak window: clock tree 16.88, flops 42.32, macros 37.59, other logic 22.72 mW. Over the whole run 41.03 mW (clock tree 10.86, flops 20.46, macros 4.78, other logic 4.93; release 1.1's run r17: 66.53). Not met; gating the 27 groups above break-even would save an estimated 4.63 mW for 0.45 mW of gates, so about 115.3 mW is reachable (doc/register_activity.rst, specification, Power) | r25 |
 | Static IR drop per rail, peak window | under 1.6% (2% at 1.25 times the peak) | 1.18% on VDD, 1.23% on VSS | r25 |
 | Straps and vias | under 70% of half the LEF's DC limit at 1.25 times the peak current | pass, worst 0.974 (a Metal5 strap beside `hist_ram_0`); every pad's worst item at most 0.822; Metal1 rails left to the rail check (signoff/pending) | r25, em_check |
@@ -90,6 +124,12 @@ Figures from run r25 unless the row names another run.
 
 ## What is open
 
+* Antennas: `make antenna-check` fails on two gates in run r26, the input
+  of the clock buffer on `clk_tap_gated_4_channel_4` at 200.6 on Metal4
+  and the D input of `u_pfb.sum_re[2]` at 200.3 on Metal3, against 200.
+  Neither net touches a memory. `check_antennas` puts them at 199.91 and
+  199.32, and `repair_antennas` with a margin of 10% asked leaves both
+  (runs/r26_memory_antenna_diodes.rst).
 * Power at the peak: 119.51 mW against the aim of 53 mW, which was set on
   the whole-run figure (41.03 mW in run r25). The macros (37.59 mW, the four
   history memories most of it) and the flops (42.32 mW) take most of it,
@@ -192,7 +232,9 @@ scan shift simulation (`make scan-sim`), the four-state simulation
 port's buffer beside its pin (`make check-port-buffers`) and the
 floorplan check with the outline and utilization, and it builds and
 checks the hand-off views (`make views`). The latency figure
-is sign-off's bench figure. At 8 threads it took 2 h 17 min in run r25.
+is sign-off's bench figure. At 8 threads it took 2 h 17 min in run r25,
+before `make antenna-check` was added, which took 16 min 27 s at two
+threads in run r26.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
     make views
