@@ -424,6 +424,32 @@ proc count_diodes { block } {
   return $count
 }
 
+# repair_antennas -ratio_margin narrows only the partial ratios, and the
+# kit gives each metal layer a cumulative ratio alone (200, or more where a
+# diffusion joins below). For the repair, each layer's cumulative ratio is
+# narrowed by the margin in the session's technology, and put back after it,
+# so that the written database keeps the kit's values.
+proc repair_antennas_inside { margin } {
+  set saved {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    set ratio [$rule getCAR]
+    if {$ratio > 0} {
+      lappend saved $rule $ratio
+      $rule setCAR [expr {$ratio * (1.0 - $margin / 100.0)}]
+    }
+  }
+  set failed [catch {repair_antennas -ratio_margin $margin -diode_only} result options]
+  foreach {rule ratio} $saved {
+    $rule setCAR $ratio
+  }
+  if {$failed} {
+    return -options $options $result
+  }
+  return $result
+}
+
 proc repair_round { block round route_args } {
   # Record pins and places
   set places {}
@@ -528,12 +554,10 @@ proc repair_round { block round route_args } {
   # clock nets are released for the antenna pass, since antenna repair cannot
   # put a diode on a held net. The router's passes after a repair can take
   # trunk nets off their layers again, so the trunk is routed again after
-  # each pass, and the antennas are checked on that. The repair is asked to
-  # keep ECO_ANTENNA_MARGIN percent inside each limit, since the kit's deck
-  # on the GDS reads a little more than check_antennas on the abstracts
-  # (make antenna-check). The margin does not reach every ratio: in run r26
-  # it left two nets whose cumulative ratio check_antennas put at 199.91 on
-  # Metal4 and 199.32 on Metal3, where the deck read 200.6 and 200.3.
+  # each pass, and the antennas are checked on that. The repair keeps
+  # ECO_ANTENNA_MARGIN percent inside each limit (repair_antennas_inside),
+  # since the kit's deck on the GDS reads a little more than check_antennas
+  # on the abstracts (make antenna-check).
   trunk_route::run $::env(REPORTS_DIR)/6_eco_trunk_drc.rpt
   foreach net [sta::find_all_clk_nets] {
     $net setDoNotTouch 0
@@ -543,7 +567,7 @@ proc repair_round { block round route_args } {
   # so that a repair always adds a diode.
   for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr pass} {
     set diodes [count_diodes $block]
-    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -diode_only
+    repair_antennas_inside $::env(ECO_ANTENNA_MARGIN)
     if {[count_diodes $block] == $diodes} {
       break
     }
