@@ -8,8 +8,8 @@ edge and has its test access on the south edge. Supply enters only through ten
 TopMetal2 pads, the taps of the chip grid. This guide gives what you need to
 place, supply, clock, time and test the four instances.
 
-The figures come from run r25, release 1.3 (see the README), except where a
-paragraph names another run. Run r25 ended SIGNOFF PASS, and every one of
+The figures come from run r27, release 1.4 (see the README), except where a
+paragraph names another run. Run r27 ended SIGNOFF PASS, and every one of
 the project's own checks passed in it. The
 included tables are generated from the final database and the sign-off outputs
 and say in their first lines what they were made from. After a new run, renew
@@ -399,9 +399,9 @@ sets the SDC's derates aside while it measures, so the view script measures
 every setup and hold value again on the block with the derates of 0.95 early
 and 1.05 late on cell and net delays, and writes these values in place of the
 nominal ones. The script stops if its nominal measurement differs from
-``write_timing_model`` by more than 2 ps. In run r25 the derates add up to
-0.259 ns of setup and 0.192 ns of hold at an input at the slow corner, and
-0.107 ns and 0.079 ns at the fast corner.
+``write_timing_model`` by more than 2 ps. In run r27 the derates add up to
+0.260 ns of setup and 0.191 ns of hold at an input at the slow corner, and
+0.106 ns and 0.079 ns at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ Note the following limits of the models:
 * ``write_timing_model`` keeps one delay for each clock-to-output arc, from
   the latest path, so a hold check on an output can read more slack at the
   top than on the block: 14 ps at ``bsr_mode`` at the slow corner in run
-  r25.
+  r27.
 * Every port's buffer stands beside its pin (``make check-port-buffers``),
   so the model lumps no long port net into a pin.
 * Only the functional mode is modelled. Scan shift and memory BIST are
@@ -461,8 +461,8 @@ Each SDC is written by ``write_sdc`` after the parasitics of both corners and
 the mode's constraints are read. It sources nothing and names no file. The
 port delays count from the mean clock arrival at the block's registers, so
 each one keeps ``-reference_pin`` on the register that lies nearest that mean
-at both corners (for ``clk``, ``u_tone.u_schedule.age[5]$_DFFE_PN0P_/CLK``
-in run r25). You can read these files only with the block's netlist.
+at both corners (for ``clk``, ``u_tone.u_schedule.pass_frame[1]$_DFFE_PN0P_/CLK``
+in run r27). You can read these files only with the block's netlist.
 ``scripts/check_view_sdc.tcl`` holds each one to constraint commands and
 object queries, without variables or a path into this repository, the kit or
 ``/opt``.
@@ -501,7 +501,7 @@ that is timed on one side only fails.
      - 128 of 128
      - +0.003 (hold at ``bsr_mode``)
 
-The table is from the views of run r25 (variant ``base_eco``). The
+The table is from the views of run r27 (variant ``base_eco``). The
 differences at the boundary register's controls come from the single
 clock-to-output table (Timing models); on the tone outputs and the
 converter and configuration inputs they are 1 ps or less. The models as

@@ -599,15 +599,18 @@ lower than at the peak:
    * - r25 (release 1.3)
      - 41.03 mW
      - 119.51 mW
+   * - r27 (release 1.4)
+     - not measured
+     - 119.61 mW
 
-At the peak (run r25) the SRAM macros draw 37.59 mW, 20.9 mW of it in the
+At the peak (run r27) the SRAM macros draw 37.60 mW, 20.9 mW of it in the
 four history memories of the filter bank, which are read and written in
-every cycle while samples stream. The flops draw 42.32 mW, the clock tree
-16.88 mW and the other logic 22.72 mW. The stream, tone and FIR
+every cycle while samples stream. The flops draw 42.34 mW, the clock tree
+16.88 mW and the other logic 22.79 mW. The stream, tone and FIR
 gates are open in 87 to 100% of the peak's cycles, so the gates save little
 there (Register activity). Gating every group that the table below still
 finds above break-even would save an estimated 4.63 mW for
-0.45 mW of gates in run r25, so gating alone can reach about 115.3 mW. The
+0.45 mW of gates in run r27, so gating alone can reach about 115.4 mW. The
 aim of at most 53 mW, set against the whole-run figure, is out of reach at
 the peak, because the memories' accesses and the datapath's own switching
 make up most of the power.
@@ -649,7 +652,7 @@ slew. An edge at a flop that holds its value costs its clock pin's energy,
 and the clk leaf buffers add their power over the flops; one
 sg13g2_slgcp_1 driving four sg13g2_buf_4 leaves (32 flops) costs the gate's
 clock pin and its gated output in every cycle. The table's first lines give
-each of these energies for the run that it names. With those of run r25
+each of these energies for the run that it names. With those of run r27
 (0.0211 pJ at the pin, 0.0177 pJ of leaf share, 0.0290 pJ for the gate), a
 gate for 32 flops pays for itself once the flops hold their value in more
 than 0.0290 / (32 x 0.0388) = 2.3% of the cycles.
@@ -706,12 +709,12 @@ and its open shares are in the table above.
 Where each gate stands in the tree and how the balance treats it is in
 Clock tree (Clock gates). Equivalence, the RTL match and sign-off's setup
 and hold checks at each copy's enable pin judge every gate (all three pass in
-run r25).
+run r27).
 
 Most of the saving that the table above still finds at the peak lies behind
 the tone engine's gates (the mixers 1.09 mW, the NCO 0.76 mW, the FIR
 coefficient bank 0.60 mW) and in the memories' read-data capture registers.
-These groups are not gated in release 1.3.
+These groups are not gated in release 1.4.
 
 Clock tree
 ----------
@@ -1307,6 +1310,10 @@ parasitics of the final layout:
      - ``flow/layer_rc.tcl``
      - -0.239 ns
      - +0.387 ns (+0.023 to +0.807)
+   * - r27 (release 1.4)
+     - ``flow/layer_rc.tcl``
+     - -0.239 ns
+     - +0.367 ns (+0.004 to +0.819)
 
 With the layer RC corrected, the worst endpoint correlates: run r19 read
 +0.127 ns at global route and +0.172 ns after detailed routing, before the
@@ -1342,10 +1349,10 @@ would shorten them (a grid set in the database was not tried). The
 criterion of +0.15 ns at global route is therefore still not a measure of
 sign-off's margin, and the tables stay open (see the README).
 
-In run r25 the flow's repair after global route ended at -0.230 ns with two
+In run r27 the flow's repair after global route ended at -0.230 ns with two
 endpoints under its margin, ``make setup-correlation`` reads the saved
 global-route database at -0.239 ns (``u_pfb.part_low_im[39]``), and
-sign-off at +0.179 ns (runs/r25_setup_correlation.rst).
+sign-off at +0.204 ns (runs/r27_setup_correlation.rst).
 
 Post-route repair
 -----------------
@@ -1367,10 +1374,9 @@ rounds. Each round:
   fanout limit (see Antennas at the memories);
 * legalizes new and resized cells with every other cell locked, and routes
   the nets whose pins changed or moved;
-* routes the trunk again on its own layers, and repairs antennas with a
-  margin of 10% asked (``ECO_ANTENNA_MARGIN``), which ``repair_antennas``
-  does not apply to every ratio (see Antennas at the memories), routing the
-  trunk again after each antenna pass (see below);
+* routes the trunk again on its own layers, and repairs antennas 10%
+  inside every ratio limit (``ECO_ANTENNA_MARGIN``; see Antennas at the
+  memories), routing the trunk again after each antenna pass (see below);
 * extracts the result and times it.
 
 The rounds end once setup at the slow corner is at least 0.16 ns, hold at
@@ -1396,8 +1402,8 @@ cells. The moved cell is held there while the legalization moves those cells
 aside, since the legalizer would otherwise put it back on the site that it
 has just freed, and the nets of every moved cell are routed again with the
 round's others. A stretch between a rail's end at a macro and the first via
-stack of its net can be 58 um long: in run r25 two large clock buffers of
-one gated tree took one such stretch to 1.011 times its limit after the
+stack of its net can be 58 um long: in run r27 two large clock buffers of
+one gated tree took one such stretch to 1.003 times its limit after the
 first repair, and the rail pass moved one of them.
 
 Note that the router's clean-up passes also touch nets that were not changed,
@@ -1455,17 +1461,25 @@ Left to ``repair_design``, which groups loads by place alone, the split put
 pins and their diodes on different nets, and each top-up of diodes then
 took the nets over the limit again.
 
-In run r26 the flow put 2,691 diodes at memory inputs and 544 at gates at
-global route, 316 of them 12 to 28 um from their pins after legalization,
-most in front of the two-port memory, whose pins stand densest. The repair
-added 117 more and 34 buffers, and the final layout holds 3,352 diodes at
-the memories. ``make antenna-check`` on that layout flags no gate inside a
-memory and none that a memory drives, but two others a little over the
-limit: the input of a clock buffer at 200.6 on Metal4 and the D input of a
-filter bank flop at 200.3 on Metal3. ``check_antennas`` puts the same two
-at 199.91 and 199.32, under the limit, and ``repair_antennas`` with a
-margin of 10% asked leaves both, so the check fails on them
-(runs/r26_memory_antenna_diodes.rst).
+The kit's deck on the GDS reads a gate's ratio a little higher than
+``check_antennas`` does on the abstracts: on run r26's layout, 200.6 against
+199.91 on Metal4 at a clock buffer's input and 200.3 against 199.32 on
+Metal3 at a flop's D input. The post-route repair therefore keeps 10%
+inside every limit (``ECO_ANTENNA_MARGIN``). ``repair_antennas
+-ratio_margin`` narrows only the partial ratios, and the kit gives each
+metal layer only a cumulative ratio, so the repair narrows each layer's
+cumulative ratio by the margin in its own session's technology and puts it
+back after it (``repair_antennas_inside`` in ``flow/eco.tcl``); the written
+database keeps the kit's ratios.
+
+In run r27 (release 1.4) the flow put 2,691 diodes at memory inputs and 544
+at gates at global route, 316 of them 12 to 28 um from their pins after
+legalization, most in front of the two-port memory, whose pins stand
+densest. The repair added 118 more and 34 buffers, and its antenna passes
+put 56 diodes on the nets over the narrowed ratios (21 nets, then 3). The
+final layout holds 3,353 diodes at the memories and 3,565 in all, and
+``make antenna-check`` on it flags no gate
+(runs/r27_release_1_4_clean_clone.rst).
 
 ``make antenna-check`` judges the result on the final GDS with the
 memories' inner wiring (``scripts/antenna_strict.sh``). It runs the kit's

@@ -686,9 +686,13 @@ gates, ``signoff run --only mutants`` passes at 93.3% over all modules (28 of
        counts 26 as a survivor.
      - survives, caught by ``make stream-gate-proof``
 
-In release 1.3's run r25 the draw passes at 90.0% over all modules (27 of
-30) and 95% in control logic (19 of 20), with survivors 19, 26, 31 and 91.
-Mutant 31 removes the reset of ``u_tone.u_schedule.lane_frame``
+In release 1.4's run r27 the draw passes at 93.3% over all modules (28 of
+30) and 95% in control logic (19 of 20), with survivors 19, 26 and 91. The
+draw is not the same in every run: in run r27 a mutant that sticks bit 0 of
+``u_mbist.state`` at 1 (caught) stands among the first 30 where runs r25
+and r26 had the one below, which then falls out of the draw. In release
+1.3's run r25 the draw passed at 90.0% (27 of 30) and 95% (19 of 20), with
+survivors 19, 26, 31 and 91. Mutant 31 of that draw removes the reset of ``u_tone.u_schedule.lane_frame``
 (``rtl/chnl_tone_schedule.sv``). The register feeds only the history read
 address, and it is loaded with ``frame + 1`` at the arm slot ahead of every
 odd frame, before any history read can be enabled again after a reset,
