@@ -135,7 +135,11 @@ Own checks
     check_floorplan.tcl: all checks passed
 
 The make call ended without an error. ``make antenna-check`` took 15 min
-at 8 threads.
+at 8 threads. Then, on the same build, ``signoff run signoff/chnl.toml
+--release -j 6 -D variant=base_eco --out build/signoff_release`` ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Results
 -------

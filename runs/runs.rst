@@ -227,7 +227,7 @@ is the standard-cell area that the flow reports, macros included.
      - 945,384 cells, 595,446 macros
    * - :doc:`r27_release_1_4_clean_clone`
      - 1981ab8
-     - release run: ``make signoff`` on a clean clone in one call, synthesis to GDS, the repair with its antenna margin on cumulative ratios and its rail pass, whole sign-off, views and every own check pass, the strict antenna check included; flow to the finish stage equal to run r26's
+     - release run: ``make signoff`` on a clean clone in one call, synthesis to GDS, the repair with its antenna margin on cumulative ratios and its rail pass, whole sign-off, views and every own check pass, the strict antenna check included; the release run passes; flow to the finish stage equal to run r26's
      - +0.204 (sign-off, slow)
      - 0
      - +0.049 (sign-off, fast)

@@ -26,7 +26,8 @@ whole sign-off, the hand-off views and every own check, the strict antenna
 check (`make antenna-check`) among them. Sign-off ended `SIGNOFF PASS chnl:
 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and every
 own check passed; `signoff run signoff/chnl.toml --release` on the same
-build ended `RELEASE_VERDICT`. Release 1.4 is signed off. The commits after
+build ended `SIGNOFF PASS chnl: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`. Release 1.4 is signed off. The commits after
 1981ab8 change only the run's record, the generated tables and the
 documents. The targets table below and the generated tables of the
 integration guide and the specification are run r27's.
